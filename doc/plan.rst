@@ -1,0 +1,496 @@
+helicon-bf specification
+========================
+
+helicon-bf is a 32-channel minimum-variance (Capon) receive beamformer for one
+image line, delivered as an ASAP7 hard macro that closes at 1.12 GHz at the SS
+corner (0.63 V, 100 C). It takes delay-aligned complex samples from the
+focusing unit, forms the spatially smoothed 8x8 covariance of each depth
+sample over 25 subarrays, sums it over a sliding temporal window, loads its
+diagonal, solves for the distortionless weights of a steering vector of ones
+and sends one complex FP32 output per depth sample. The scanner ASIC carries
+16 instances, one per parallel receive line.
+
+The ports, fields and registers that you see from outside are given in the
+interface document (doc/interface.rst). This document gives the function, the
+arithmetic that the reference model fixes, the units, the clocking and the
+physical plan.
+
+Sizing
+------
+
+The parameter ``LANES`` is the number of complex multiply-accumulate lanes in
+the covariance unit and in the solver. It is accepted from 1 to 3 and the
+build uses 2. A frame lasts ``F = ceil(256 / LANES)`` cycles, and one output
+is produced every frame.
+
+======  ====  ================  ==================  ===============
+LANES   F     output interval   factor macros       latency limit
+======  ====  ================  ==================  ===============
+1       256   256 cycles        2                   1280 cycles
+2       128   128 cycles        4                   640 cycles
+3       86    86 cycles         6                   430 cycles
+======  ====  ================  ==================  ===============
+
+At 1.12 GHz and ``LANES = 2`` one output every 128 cycles is 8.75 MS/s per
+line. The latency limit is five output intervals, from the input port
+register of the last beat of the sample that completes a window to the
+output port register of that window's result.
+
+Function
+--------
+
+Samples
+~~~~~~~
+
+A sample is one depth sample of all 32 channels, ``x[0]`` to ``x[31]``, each
+a complex value with 16-bit two's complement real (I) and imaginary (Q)
+parts. It arrives as eight sample beats, channels 0 to 3 first.
+
+Spatial covariance
+~~~~~~~~~~~~~~~~~~
+
+For each sample the covariance unit forms, exactly in integers, the upper
+triangle of the smoothed covariance
+
+``R_s(i, j) = sum over l = 0..24 of x[l+i] * conj(x[l+j])``, for
+``0 <= i <= j <= 7``,
+
+with ``x * conj(y) = (xr*yr + xi*yi) + (xi*yr - xr*yi) i``. The 36 entries
+are numbered by diagonal: entry ``e`` of diagonal ``d = j - i`` is
+``e = offset(d) + i`` with ``offset(d) = 8d - d(d-1)/2``, so entries 0 to 7
+are the real diagonal and entry 35 is ``R_s(0, 7)``. A spatial entry needs
+37 bits. The subarray sums ``s_i = sum over l = 0..24 of x[l+i]``, for
+``i = 0..7``, need 21 bits for each part.
+
+Lines and windows
+~~~~~~~~~~~~~~~~~
+
+A line is a run of ``N`` samples. Each line takes the configuration (loading
+factor ``eps``, window half-length ``K``, length ``N``) of the last
+configuration beat whose position in the input stream lies before the last
+beat of the line's first sample. A configuration beat that arrives in the
+middle of a line, or between beats of a sample other than a line's first,
+applies to the next line. When a line ends, the next sample starts a new
+line with the configuration then in force.
+
+Sample ``n`` of a line (``n = 0..N-1``) updates the windowed sum ``S`` of
+every entry:
+
+- ``n = 0``: ``S = R_s[n]``
+- ``1 <= n <= 2K``: ``S = S + R_s[n]``
+- ``n >= 2K + 1``: ``S = S + R_s[n] - R_s[n - 2K - 1]``
+
+The window centred on sample ``c = n - K`` is complete when ``n >= 2K``. A
+line of ``N`` samples therefore gives ``N - 2K`` outputs, for centres ``K``
+to ``N - 1 - K``, and a line shorter than ``2K + 1`` samples gives none. A
+windowed entry needs 41 bits, and every sum is held in 48 bits.
+
+Loading
+~~~~~~~
+
+For a complete window every entry of ``S`` is converted to FP32 with
+round-to-nearest-even. The trace ``T`` is the exact integer sum of the eight
+diagonal entries of ``S``, converted to FP32 once. The loading is
+``delta = fmul(fmul(eps, fp(T)), 0.125)``, and each diagonal entry becomes
+``R(j, j) = fadd(fp(S(j, j)), delta)``. The off-diagonal entries are
+``R(j, i) = fp(S_re(j, i)) + fp(S_im(j, i)) i`` for ``j < i``. The centre
+sample's subarray sums are converted to FP32 (exactly, since they have 21
+bits).
+
+Solver
+~~~~~~
+
+The solver factors ``R = U^H U`` with ``U`` upper triangular, solves
+``U^H y = 1`` and ``U w' = y``, and forms ``den = y^H y``. Every dot product
+starts from its leading term and subtracts (or adds) its products one at a
+time in the order given, each product rounded before the sum. The complex
+operations are defined in the section on arithmetic.
+
+For ``j = 0..7``:
+
+- ``d_j = R(j, j)``, then for ``k = 0..j-1``:
+  ``d_j = fsub(d_j, |U(k, j)|^2)``
+- a pivot ``d_j`` that is zero or negative becomes ``2^-126`` (0x00800000)
+- ``rs_j = rsqrt(d_j)``
+- for each ``i = j+1..7``: ``t = R(j, i)``, then for ``k = 0..j-1``:
+  ``t = csub(t, cmulc(U(k, i), U(k, j)))``, and ``U(j, i) = cscale(t, rs_j)``
+- ``t = 1 + 0i``, then for ``k = 0..j-1``:
+  ``t = csub(t, cmulc(y_k, U(k, j)))``, and ``y_j = cscale(t, rs_j)``
+
+Back substitution runs in column order. ``w'_7 = cscale(y_7, rs_7)``. Then,
+for ``k = 7`` down to 1, the new ``w'_k`` is subtracted from every row
+above: for each ``i < k``, ``t_i = csub(t_i, cmul(U(i, k), w'_k))``, where
+``t_i`` starts as ``y_i``, and when ``k = i + 1`` has been subtracted,
+``w'_i = cscale(t_i, rs_i)``. Row ``i`` therefore subtracts its terms for
+``k = 7`` down to ``i + 1``.
+
+The denominator starts at +0 and adds ``|y_k|^2`` for ``k = 0..7``:
+``den = fadd(den, |y_k|^2)``, and ``r = recip(den)``.
+
+Output
+~~~~~~
+
+The weights are ``w_i = cscale(w'_i, r)``. The output starts at ``+0 + 0i``
+and adds, for ``i = 0..7``, ``z = cadd(z, cmulc(s_i, w_i))``, which is the
+sum over subarrays of ``conj(w_i) * s_i``. ``z`` is sent with its real part
+in bits 31:0 and its imaginary part in bits 63:32.
+
+Arithmetic
+----------
+
+FP32
+~~~~
+
+All floating-point values are IEEE 754 binary32, with these rules:
+
+- A subnormal input is taken as a zero of the same sign.
+- The exact result is rounded to 24 significant bits, to nearest with ties
+  to even, with no bound on the exponent. A rounded result below ``2^-126``
+  in magnitude becomes a zero of its sign, and one above the largest finite
+  value becomes an infinity of its sign.
+- An exact sum of zero is +0, except that the sum of two negative zeros is
+  -0. ``fsub(a, b)`` is ``fadd(a, -b)``.
+- Every NaN result is 0x7FC00000. Infinity minus infinity and zero times
+  infinity give NaN.
+- No operation is fused.
+
+Complex operations are built from these, in exactly this form:
+
+=====================  ===============================================  ==============================================
+operation              real part                                        imaginary part
+=====================  ===============================================  ==============================================
+``cmul(a, b)``         ``fsub(fmul(ar, br), fmul(ai, bi))``             ``fadd(fmul(ar, bi), fmul(ai, br))``
+``cmulc(a, b)``        ``fadd(fmul(ar, br), fmul(ai, bi))``             ``fsub(fmul(ai, br), fmul(ar, bi))``
+``csub(t, p)``         ``fsub(tr, pr)``                                 ``fsub(ti, pi)``
+``cadd(t, p)``         ``fadd(tr, pr)``                                 ``fadd(ti, pi)``
+``cscale(a, s)``       ``fmul(ar, s)``                                  ``fmul(ai, s)``
+``|a|^2``              ``fadd(fmul(ar, ar), fmul(ai, ai))``             (not formed)
+=====================  ===============================================  ==============================================
+
+``cmulc(a, b)`` is ``a * conj(b)``. Integer to FP32 conversion rounds to
+nearest even; zero converts to +0.
+
+Reciprocal square root and reciprocal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both functions use one Goldschmidt step from a seed that is interpolated in
+a table, on the significand normalized by its leading one (the hidden bit),
+after the divider of *Hardware divider based on the Goldschmidt algorithm
+for FPGA implementation*, section II. All quantities below are unsigned
+integers unless marked signed, ``>>`` truncates (an arithmetic shift for a
+signed value), and a fraction of ``W`` bits means a value scaled by ``2^W``.
+
+Special inputs come first. For ``rsqrt``: NaN gives NaN; a zero (or
+subnormal) gives +inf; any other negative value gives NaN; +inf gives +0.
+For ``recip``: NaN gives NaN; a zero gives an infinity of its sign; an
+infinity gives a zero of its sign. For a normal input with biased exponent
+``E`` and fraction ``f``, let ``M = 2^23 + f`` and ``e = E - 127``. The
+seed tables hold, for segment ``i`` from ``a`` to ``b`` of the argument,
+``C0[i] = round(2^17 * g(a))`` and ``C1[i] = round(2^17 * (g(a) - g(b)))``,
+where round gives the nearest integer (ties away from zero) and ``g`` is the
+function.
+
+``rsqrt``, with ``g(m) = 1 / sqrt(m)``:
+
+1. ``p = 1`` if ``e`` is odd, else 0. ``u = M << p`` (23 fraction bits,
+   ``1 <= u < 4``), and ``e' = e - p``.
+2. The segment is ``i = 64p + f[22:17]``, from ``a = (1 + j/64) * 2^p`` to
+   ``b = (1 + (j+1)/64) * 2^p`` with ``j = f[22:17]``. With
+   ``t = f[16:7]``, the seed is ``y0 = C0[i] - ((C1[i] * t) >> 10)``
+   (17 fraction bits).
+3. ``g = (u * y0) >> 10`` and ``h = y0 << 12`` (30 fraction bits).
+4. ``r = 2^29 - ((g * h) >> 30)``, signed.
+5. ``h1 = h + ((h * r) >> 30)``, and ``q = 2 * h1`` (30 fraction bits).
+6. The result is ``q * 2^(-e'/2)``, rounded to 24 significant bits to
+   nearest even from the bits of ``q``.
+
+``recip``, with ``g(m) = 1 / m``:
+
+1. The segment is ``j = f[22:17]``, from ``a = 1 + j/64`` to
+   ``b = 1 + (j+1)/64``. With ``t = f[16:7]``,
+   ``y0 = C0[j] - ((C1[j] * t) >> 10)``.
+2. ``D = (M * y0) >> 10`` (30 fraction bits) and ``k = 2^31 - D``.
+3. ``q = ((y0 << 13) * k) >> 30`` (30 fraction bits).
+4. The result is ``q * 2^-e`` with the input's sign, rounded to 24
+   significant bits to nearest even from the bits of ``q``, and flushed to
+   zero if it lies below ``2^-126``.
+
+In step 6 and step 4 rounding looks at the bit below the 24th significant
+bit of ``q`` and the OR of all lower bits of ``q``; a carry out of the
+significand raises the exponent. The reference model gives both functions
+for every input, and the tables with their generator.
+
+Pivots
+~~~~~~
+
+A pivot ``d_j`` that is +0, -0 or negative is replaced by ``2^-126`` before
+its reciprocal square root, so a singular window (silence with ``eps = 0``)
+gives a defined output. A NaN pivot stays NaN. The reciprocal of infinity is
+zero.
+
+Units
+-----
+
+The data flow runs from west to east.
+
+::
+
+   in_* -> input stage -> FIFO (2 x 64x64 2P) -> register file (2 slots, 2*LANES read ports)
+        -> covariance lanes -> sample terms ring (2 x 256x64 SP) and running sum (2 x 128x64 SP)
+        -> converter -> solver lanes, each with two factor macros (2 x 128x64 2P) -> output stage -> out_*
+
+Every unit is a module with the prefix ``hbf_`` in a file of its own name
+under ``rtl/``. ``hbf_pkg`` holds the frame control word and the shared
+constants.
+
+Input stage (``hbf_input_stage``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input port registers feed a FIFO of 64 entries of 128 bits, built from
+two 64x64 two-port macros side by side behind ``hbf_sram_fifo``, with the
+type bit of each entry in a 64-entry flop array beside them. ``in_ready``
+is a register that counts every beat already accepted, the one in the port
+register included, so that an accepted beat always finds a free entry. At
+the FIFO output a configuration beat updates the shadow configuration and a
+sample beat is written as one row of the register file's ``next`` slot. The
+stage counts beats and samples. When the last beat of a sample is written
+it marks the slot full and, for a line's first sample, copies the shadow
+configuration into the line configuration that travels with the sample.
+Configuration beats therefore never wait, and the last one before a line's
+first sample applies to that line. Sample beats wait at the FIFO output
+while the ``next`` slot is full.
+
+Register file (``hbf_regfile``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two slots of 32 channels of 32 bits. The ``next`` slot is written one beat
+row of 128 bits at a time, each row behind its own clock gate. At the start
+of a frame the ``current`` slot loads the whole ``next`` slot, which is then
+free again. Each covariance lane has two read ports on ``current``, each a
+32-to-1 multiplexer of 32 bits with a registered output, so operands arrive
+one cycle after their channel numbers.
+
+Frame sequencer (``hbf_frame_seq``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame starts when the next sample is complete in the ``next`` slot, the
+previous frame has ended, and the solver buffer that will receive its window
+(if it completes one) is free or will be freed by its running program within
+24 cycles. At the start the sequencer latches the frame control word:
+
+================  ======  ====================================================
+field             bits    meaning
+================  ======  ====================================================
+``eps``           32      loading factor of the sample's line
+``k``             3       window half-length of the sample's line
+``first``         1       the sample is its line's first
+``subtract``      1       ``n >= 2K + 1``: the oldest sample is subtracted
+``complete``      1       ``n >= 2K``: the window centred on ``n - K`` completes
+``slot_new``      4       ring slot of this sample (sample count modulo 10)
+``slot_old``      4       ring slot of sample ``n - 2K - 1``
+``slot_centre``   4       ring slot of sample ``n - K``
+``lane``          2       solver lane of the window (window count modulo LANES)
+``buffer``        1       buffer in that lane (window count / LANES, modulo 2)
+================  ======  ====================================================
+
+The word travels with the frame's entries through the sliding sum and the
+converter, which never read the line counters or the configuration. The
+last entries of a frame are still being summed up to 20 cycles into the
+next frame, which may belong to another line with another configuration.
+
+Covariance unit (``hbf_cov_unit``, ``hbf_cov_lane``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Along a diagonal, ``R_s(i+1, j+1) = R_s(i, j) + x[i+25] * conj(x[j+25]) -
+x[i] * conj(x[j])``. A diagonal costs 25 products for its first entry and
+two for each later one, ``39 - 2d`` in all, and the eight diagonals cost 256
+products.
+
+======  ===================================================================  ===========
+LANES   diagonals per lane                                                   products
+======  ===================================================================  ===========
+1       lane 0: all                                                          256
+2       lane 0: 0, 1, 6, 7; lane 1: 2, 3, 4, 5                               128, 128
+3       lane 0: 0, 1 and 10 terms of the first sum of 7;                     86, 86, 84
+        lane 1: 2, 4, 5 terms of 6 and 15 terms of 7; lane 2: 3, 5, rest of 6
+======  ===================================================================  ===========
+
+At ``LANES = 3`` the partial first sums of diagonals 6 and 7 are merged by
+one extra 48-bit add before their diagonals go on. A lane is a pipelined
+16 x 16 complex multiplier followed by a single-cycle accumulator,
+``acc <= (first ? 0 : acc) + (subtract ? -p : p)``, 48 bits for each part,
+driven by a static schedule that a script generates for each lane and
+``LANES``. Lane 0's operands on diagonal 0 form the subarray sums, so a
+21-bit accumulator beside lane 0 produces ``s_0`` to ``s_7`` in the same
+frame.
+
+Sliding sum (``hbf_slide``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new entry is written into the sample terms ring, and its running sum
+is updated by read-modify-write, ``S <= S + R_s[m] - R_s[m-2K-1]``, or
+``S <= R_s[m]`` for a line's first sample. The ring is two 256x64
+single-port macros side by side (128-bit words) with 10 slots of 25 words:
+the 64 real components of a sample's entries, 37 bits three to a word
+(22 words), then its 16 subarray-sum components, 21 bits six to a word
+(3 words). The running sum is two 128x64 single-port macros, the real part
+of entry ``e`` at address ``e`` of one and its imaginary part at address
+``e`` of the other, 48 bits each. For a complete window the updated entries
+and the centre sample's subarray sums go on to the converter with the frame
+control word.
+
+Converter (``hbf_convert``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a complete window it converts every updated entry to FP32, forms the
+trace and the loading, adds the loading to the diagonal entries and
+converts the subarray sums. It writes the 28 off-diagonal entries and the
+eight subarray sums into the window's buffer in its solver lane, and the
+eight loaded diagonal entries into that lane's pivot registers. The first
+write of a window comes at least 25 cycles after its frame started, and an
+assertion checks that its buffer is free then.
+
+Solver lanes (``hbf_solver_lane``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Windows are dealt round-robin to the lanes. A lane is a complex FP32
+multiply-accumulate unit (four multipliers and four adders, each two
+pipeline stages), a reciprocal square root and reciprocal unit of at most 12
+cycles, a small accumulator register file, and a static program generated
+by a scheduling script. Each lane owns two factor macros (128x64 two-port,
+behind ``hbf_sram_factor``) that hold identical copies of its two window
+buffers, so that the two operands of an operation are read from different
+macros in the same cycle. A buffer holds 44 complex words:
+
+========  ===========================================================
+address   contents
+========  ===========================================================
+0-27      ``R(j, i)`` for ``j < i`` in entry order (entry ``e`` at
+          ``e - 8``), replaced by ``U(j, i)``
+28-35     ``y_0`` to ``y_7``, replaced by ``w'_0`` to ``w'_7``
+36-43     subarray sums ``s_0`` to ``s_7``
+========  ===========================================================
+
+Buffer 0 starts at address 0 and buffer 1 at address 64. The pivots ``d_j``
+and their reciprocal square roots, and the denominator's reciprocal ``r``,
+are held in flip-flops.
+
+The program computes the factor by columns with the forward substitution
+interleaved, then back substitution in column order and the denominator.
+Its dependency chain is ``8 T + 116`` cycles for a reciprocal square root
+latency ``T``, and ``T`` must be at most 12. The program is at most 240
+cycles long, including its last 8 cycles, which are kept free for the output
+stage to copy ``w'`` and the subarray sums over both read ports. It writes
+in at most every other cycle and leaves the write ports to the converter's
+queue in between. The scheduling script reports the program's length and
+critical path and fails above these figures.
+
+A lane starts a program when its window's buffer is fully written, every
+earlier window's program has started, the last program of any lane started
+at least 64 cycles before, and the output buffer has room for one more
+result, counting those in progress. A running program therefore always ends
+on time and frees its buffer.
+
+Output stage (``hbf_output_stage``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the program's last 8 cycles it copies ``w'`` and the subarray sums (16
+words, two a cycle) and ``r`` into its own buffer. It then forms the weights
+and the output with one FP32 multiplier and one adder in the order of the
+section on output, in at most 60 cycles, and sends ``z`` through a
+four-entry output buffer to the ``out_data`` register.
+
+Memories
+~~~~~~~~
+
+=================  ======================  =====  =========================  =======================
+store              macro                   count  organization               accesses per frame
+=================  ======================  =====  =========================  =======================
+FIFO               ``fakeregfile_64x64``   2      64 x 128, same address     8 writes, 8 reads
+sample terms ring  ``fakeram_256x64``      2      256 x 128, 10 slots of 25  25 writes, 25 reads
+running sum        ``fakeram7_128x64``     2      real and imaginary, 36     36 reads, 36 writes
+factor store       ``fakeregfile_128x64``  4      two per lane, copies       see the solver
+=================  ======================  =====  =========================  =======================
+
+Every macro sits behind an ``hbf_sram_*`` wrapper, which also holds chip
+enable and write enable inactive while ``scan_en`` is high. The project
+writes its own simulation model of each macro (``models/``), because the
+128x64 single-port macro and the register files ship without a usable one.
+All macros read synchronously: data appears after the clock edge that takes
+the address, and the wrappers register it once more.
+
+Timing of one window
+--------------------
+
+=======================================================  ====================
+step                                                     cycles, LANES = 2
+=======================================================  ====================
+input port register of the last beat to the register     6
+file
+covariance frame and lane pipeline                       128 + 8
+running-sum update and conversion of the last entry      12
+solver program                                           at most 240
+output stage                                             at most 60
+output buffer to the ``out_data`` register               2
+total, against the limit of 640                          at most 456
+=======================================================  ====================
+
+At ``LANES = 3`` the same steps give at most 414 cycles against 430. With
+input at or below one sample per frame and ``out_ready`` high, every window
+has the same latency, which lets the scanner align each line by a fixed
+offset. Faster input waits in the FIFO, and a low ``out_ready`` stalls the
+pipeline from the back.
+
+A buffer is free again ``F + 20 + P + 8`` cycles after its frame started,
+for a program of ``P`` cycles, and is needed again ``2 * LANES * F + 25``
+cycles after that frame. With ``P <= 240`` this holds at every ``LANES``, so
+the frame start rule never delays full-rate input. After a long output
+stall it does: a frame may then start only once its buffer's program is
+within 24 cycles of its end, so the converter never meets a busy buffer.
+
+Reset and clocking
+------------------
+
+One clock, ``clk``, at 892.8 ps. ``rst_n`` passes through a two-stage
+synchronizer (``hbf_reset_sync``) and a third register, and the synchronized
+reset is applied synchronously to control state only: valid bits, FIFO
+pointers, sequencers, line counters and the shadow and line configurations.
+Datapath registers and memory contents are not reset and are never read
+before they are written. ``in_ready`` and ``out_valid`` are loaded from the
+synchronizer's second stage, one cycle ahead of the internal reset, so they
+are low in every cycle of the internal reset, its first included. Clock
+gates (``hbf_clock_gate``, the kit's integrated clock gate with its test
+enable on ``scan_en``) gate every register bank that has an enable.
+
+Physical plan
+-------------
+
+The outline is a rectangle of 1.6:1 with its long side east-west, sized for
+63% utilization of the core by the standard cells after synthesis and scan
+plus the macros (3,718 um2). The floorplan follows the data flow:
+
+======================  ====================================================
+band, west to east      contents
+======================  ====================================================
+input, 15% of width     port registers, FIFO macros in the south-west corner
+covariance, 30%         register file in the middle, lanes north and south
+                        of it, ring macros on the south edge, running-sum
+                        macros on the north edge
+converter, 10%          next to the running-sum macros' pins
+solver, 40%             lane 0 with its two macros on the south edge, lane 1
+                        with its two on the north edge
+output, 5%              output stage and registers next to the east pins
+======================  ====================================================
+
+Macros sit flush with the north or south core edge, each turned so that its
+pin edge faces the logic it serves, with a channel for pin escape and hold
+buffers and a placement blockage at its mouth. Signals use M1 to M7, with one
+M7 track in three left free for the chip's sample distribution bus. M8 and
+M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps and an
+M8 and M9 mesh whose M9 straps are the block's power pins, sized from a
+power estimate of the placed design on the workload. The clock tree is
+built for at most 60 ps of slew at the clock pins at the typical corner,
+with the macros' clock pins on the register tree.
+
+Full scan uses 16 chains of at most 1,500 flip-flops, stitched by location
+after global placement, with ``scan_en`` buffered as a tree.
