@@ -1,0 +1,47 @@
+include = "signoff/helicon_bf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/helicon_bf/synth/helicon_bf.v"
+def = "build/helicon_bf/final/helicon_bf.def"
+gds = "build/helicon_bf/final/helicon_bf.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/helicon_bf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/helicon_bf_shift.sdc"]
+
+# Macros with the project's own models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to the block and enters only the reset synchronizer"
