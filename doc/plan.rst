@@ -83,7 +83,8 @@ every entry:
 The window centred on sample ``c = n - K`` is complete when ``n >= 2K``. A
 line of ``N`` samples therefore gives ``N - 2K`` outputs, for centres ``K``
 to ``N - 1 - K``, and a line shorter than ``2K + 1`` samples gives none. A
-windowed entry needs 41 bits, and every sum is held in 48 bits.
+windowed entry needs 40 bits, and every
+sum is held in 48 bits.
 
 Loading
 ~~~~~~~
@@ -226,7 +227,8 @@ Pivots
 A pivot ``d_j`` that is +0, -0 or negative is replaced by ``2^-126`` before
 its reciprocal square root, so a singular window (silence with ``eps = 0``)
 gives a defined output. A NaN pivot stays NaN. The reciprocal of infinity is
-zero.
+zero. A window of rank one with ``eps = 0`` can still overflow in the
+substitutions, and its output is then NaN, as the model gives it.
 
 Units
 -----

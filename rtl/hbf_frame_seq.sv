@@ -5,6 +5,7 @@ module hbf_frame_seq #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  next_full,
   input  logic                  next_first,
   input  logic [2:0]            next_k,
@@ -96,10 +97,14 @@ module hbf_frame_seq #(
     word.buffer      = window_buffer;
   end
 
-  // The sequencer has no scan_en, so the word is a plain enabled register.
-  always_ff @(posedge clk)
-    if (frame_start)
-      frame_word <= word;
+  // latch the frame control word
+  hbf_en_reg #(.WIDTH($bits(hbf_pkg::frame_word_t))) u_word (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (frame_start),
+    .d       (word),
+    .q       (frame_word)
+  );
 
   // check the slot handshake
   always_ff @(posedge clk)

@@ -222,9 +222,17 @@ module hbf_input_stage (
     else if (last_beat)
       next_first <= line_first;
 
+  // Enable the checks only once a reset has acted, because the state is
+  // arbitrary before it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      checks_on <= 1'b1;
+
   // check the FIFO and slot handshakes
   always_ff @(posedge clk)
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (!(port_valid && fifo_count == 7'(DEPTH)))
         else $error("FIFO written while full");
       assert (held <= 7'(DEPTH))

@@ -83,6 +83,7 @@ module helicon_bf #(
   hbf_frame_seq #(.LANES(LANES)) u_frame_seq (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .next_full   (next_full),
     .next_first  (next_first),
     .next_k      (next_k),

@@ -18,7 +18,7 @@ FRONT_SRAM    := $(FRONT_CELLS) $(wildcard rtl/hbf_sram_*.sv) $(wildcard models/
 FRONT_INPUT   := $(FRONT_CELLS) rtl/hbf_reset_sync.sv rtl/hbf_sram_fifo.sv rtl/hbf_input_stage.sv \
                  models/fakeregfile_64x64.sv $(FRONT_DIR)/tb_input_stage.sv
 FRONT_REGFILE := $(FRONT_CELLS) rtl/hbf_regfile.sv $(FRONT_DIR)/tb_regfile.sv
-FRONT_FRAME   := rtl/hbf_pkg.sv rtl/hbf_frame_seq.sv $(FRONT_DIR)/tb_frame_seq.sv
+FRONT_FRAME   := $(FRONT_CELLS) rtl/hbf_frame_seq.sv $(FRONT_DIR)/tb_frame_seq.sv
 
 # build and run one bench: name, top module, files, LANES
 define front_bench

@@ -31,6 +31,7 @@ module tb_frame_seq;
   hbf_frame_seq #(.LANES(LANES)) u_dut (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (1'b0),
     .next_full   (next_full),
     .next_first  (next_first),
     .next_k      (next_k),

@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before any design work,
+by working concrete cases through it, and a second review of the plan added
+two cases. Each fault below was shown with a failing case and fixed in the
+specification. The last column names the test or run that covers it, and
+the state of that test at the commit that last changed this table.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - high
+     - With back substitution in ascending index order, row ``i`` waits for
+       ``w'_(i+1)`` before its first term and the dependency chain grows to
+       ``8T + 158`` cycles, which is 254 to 286 cycles for a 12 to 16 cycle
+       reciprocal square root, over the 256 cycles that a lane has.
+     - Back substitution in column order with the newest term last (chain
+       ``8T + 116``), ``T`` at most 12, program at most 240 cycles including
+       8 cycles for the output copy.
+     - ``scripts/schedule.py --check`` in CI, which fails above 240 cycles or
+       ``T > 12``, and the workload run's ``output_interval_cycles`` of 128.
+   * - DR-2
+     - high
+     - Line A (``K = 4``) is followed without a gap by a configuration with
+       ``K = 1`` and line B. The last entries of A's last sample are summed
+       after B's first frame has started, and with a live ``K`` they subtract
+       the wrong sample.
+     - A frame control word latched at frame start travels with the entries
+       through the sliding sum and the converter.
+     - Testbench run ``lines``: gapless lines with ``K`` changing 4, 1, 0, 4
+       and ``N`` changing, bit-exact against the model.
+   * - DR-3
+     - medium
+     - The converter's writes for a later window and the output stage's
+       reads meet the program's own accesses, so waits differ from window to
+       window and latency stops being constant when input is slower than one
+       sample per frame.
+     - The program writes in at most every other cycle, the converter writes
+       through a queue in between, and the program's last 8 cycles are left
+       for the output copy.
+     - Testbench run ``gaps``: random input gaps with ``out_ready`` high, every
+       window's latency equal to the first one's. An RTL assertion that the
+       converter queue never overflows.
+   * - DR-4
+     - medium
+     - At ``LANES = 1`` a buffer is free again 516 to 576 cycles after its
+       frame starts but is needed 512 cycles after it, so frames slip.
+     - The converter's first write, not the frame start, meets the buffer,
+       and the rule ``F + 20 + P + 8 <= 2 * LANES * F + 25`` holds at every
+       ``LANES`` with ``P <= 240``.
+     - Workload regression at ``LANES = 1`` (``make lanes-regression``),
+       interval 256.
+   * - DR-5
+     - medium
+     - Whole diagonals cannot be split into three lanes of 86 products.
+     - At ``LANES = 3`` the first sums of diagonals 6 and 7 are divided between
+       lanes and merged by one extra add (86, 86 and 84 products).
+     - Workload regression at ``LANES = 3``, interval 86 and latency within
+       430. The schedule generator checks the product counts.
+   * - DR-6
+     - medium
+     - Line A's last sample, configuration C1 (``K = 0, N = 1``), line B's
+       only sample, configuration C2 (``K = 2, N = 100``). If C2 overwrites C1
+       before B starts, B takes 100 samples and misframes every later line.
+     - Each line captures its configuration when the last beat of its first
+       sample is written, so C1 belongs to B whatever follows.
+     - Testbench run ``short``: a one-sample line between two configuration
+       beats, and back-to-back configuration beats.
+   * - DR-7
+     - medium
+     - With the pipeline stalled and ``in_valid`` high, a registered
+       ``in_ready`` that falls at fewer than two free entries lets the beat in
+       the port register be written into a full FIFO.
+     - ``in_ready`` counts every beat already accepted, the one in the port
+       register included.
+     - Testbench run ``stalls``: ``out_ready`` low with ``in_valid`` high until
+       the FIFO is full, then released, bit-exact. An RTL assertion that the
+       FIFO is never written when full.
+   * - DR-8
+     - medium
+     - In the first cycle of the synchronized reset the ``in_ready`` and
+       ``out_valid`` registers still hold 1, so a beat is accepted and lost.
+     - Both are loaded one cycle ahead from the synchronizer's second stage,
+       so they are low in every cycle of the internal reset.
+     - Testbench runs ``reset`` and ``reset_cycles``: reset at each cycle of a
+       transfer, no handshake during the internal reset, an access in the
+       first cycle after it.
+   * - DR-9
+     - medium
+     - The macros alone give about 26 mW, close to 1 W/mm2, and with feed
+       points 40 um apart 2.5% of drop holds only if the logic stays under
+       about 32 mW.
+     - The mesh is sized from a power estimate of the placed design on the
+       workload before the grid is frozen.
+     - The power estimate in the run record of the first placement, and
+       signoff's ``ir`` check at the first full pass.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-10
+     - high
+     - Two configuration beats arrive before a line, or in mid-line. If the
+       first stays pending until the next line's first sample enters the
+       covariance unit and the second waits at the FIFO output, the samples
+       behind the second never reach the register file, the FIFO fills and
+       the block hangs.
+     - Configuration beats never wait. The shadow configuration is copied
+       into the line configuration when the last beat of a line's first
+       sample is written, so the last configuration before that beat applies.
+     - Testbench runs ``short`` (three back-to-back configuration beats) and
+       ``lines`` (a configuration beat in mid-line and one between the beats
+       of a first sample).
+   * - DR-11
+     - high
+     - At ``LANES = 2`` a long output stall leaves four windows waiting. When
+       ``out_ready`` rises, a frame may start at once because its buffer "is
+       held by a program that is already running", but that program holds the
+       buffer for another 200 cycles, and the converter's writes overflow its
+       queue and corrupt the line.
+     - A frame that completes a window starts only when that window's buffer
+       is free or its running program ends within 24 cycles. The converter's
+       first write comes at least 25 cycles after its frame starts, and an
+       assertion checks that the buffer is free then.
+     - Testbench run ``stalls`` (long ``out_ready`` low stretches, bit-exact),
+       with the converter's buffer assertion and the solver lanes' queue
+       assertion.
+
+One proposal was not taken. Reusing the subtracted products from a buffer
+would cut the covariance to 228 products, but it adds a second term to the
+single-cycle accumulate, which is the block's hardest loop.
