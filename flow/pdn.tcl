@@ -1,0 +1,110 @@
+# helicon-bf power grid
+
+source flow/settings.tcl
+read_stage floorplan
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+# supply nets
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Give the offset from the core edge of the first strap on the reserved layer that lies on a
+# track the chip leaves to the block, one past a reserved track.
+proc free_track_offset {} {
+  global block tech dbu reserved_layer reserved_every
+  set layer [$tech findLayer $reserved_layer]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set core_x0 [[$block getCoreArea] xMin]
+  set half [expr {[$layer getWidth] / 2}]
+  set index 1
+  while {[lindex $tracks $index] - $half < $core_x0} {
+    incr index $reserved_every
+  }
+  return [expr {([lindex $tracks $index] - $half - $core_x0) / double($dbu)}]
+}
+
+# Add straps with settings given as a dictionary of option names and values.
+proc add_straps {grid layer settings} {
+  set options {}
+  dict for {key value} $settings {
+    lappend options -$key $value
+  }
+  add_pdn_stripe -grid $grid -layer $layer {*}$options
+}
+
+# core grid: rails, straps and the upper mesh
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_straps core M5 $strap_m5
+add_straps core M6 $strap_m6
+
+# M7 straps take one track each, and VDD and VSS stand three tracks apart, so both stay off
+# the reserved tracks.
+set m7 [$tech findLayer M7]
+set m7_pitch [expr {[$m7 getPitchX] / double($dbu)}]
+set m7_width [expr {[$m7 getWidth] / double($dbu)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width \
+  -spacing [expr {$reserved_every * $m7_pitch - $m7_width}] \
+  -pitch [expr {$strap_m7_pitch_tracks * $m7_pitch}] -offset [free_track_offset]
+add_straps core M8 $mesh_m8
+add_straps core M9 $mesh_m9
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_v8
+
+# macro grid: M5 straps over each macro down to its M4 supply pins
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+  -halo [concat $macro_grid_halo $macro_grid_halo]
+add_straps macros M5 $macro_strap_m5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# check that no supply shape on the reserved layer covers a reserved track
+set layer [$tech findLayer $reserved_layer]
+set tracks [[$block findTrackGrid $layer] getGridX]
+set reserved {}
+for {set index 0} {$index < [llength $tracks]} {incr index $reserved_every} {
+  lappend reserved [lindex $tracks $index]
+}
+set half [expr {[$layer getWidth] / 2}]
+set shapes 0
+set clashes 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set boxes [$box getViaBoxes]
+      } else {
+        set boxes [list $box]
+      }
+      foreach shape $boxes {
+        if {[$shape getTechLayer] ne $layer} continue
+        incr shapes
+        set x0 [$shape xMin]
+        set x1 [$shape xMax]
+        foreach track $reserved {
+          if {$track + $half > $x0 && $track - $half < $x1} {
+            incr clashes
+            break
+          }
+        }
+      }
+    }
+  }
+}
+puts "pdn: $shapes supply shapes on $reserved_layer, $clashes on reserved tracks"
+if {$clashes} {
+  error "pdn: the grid covers reserved $reserved_layer tracks"
+}
+
+write_stage pdn
