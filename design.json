@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/helicon_bf_func.sdc",
-      "constraints/helicon_bf_shift.sdc"
+      "constraints/helicon_bf_func.sdc"
     ]
   },
   "goal": {

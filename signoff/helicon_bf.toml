@@ -15,6 +15,24 @@ sdc = ["constraints/helicon_bf_func.sdc"]
 name = "shift"
 sdc = ["constraints/helicon_bf_shift.sdc"]
 
+# Port drivers and loads, and the scan ports' budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 # Macros with the project's own models
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,0 +1,64 @@
+# helicon-bf
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+CONFIG = signoff/helicon_bf.toml
+REPORTS = build/reports
+
+include flow/flow.mk
+include tests/unit/front.mk
+include tests/unit/fp.mk
+include tests/unit/cov.mk
+include tests/unit/solver.mk
+include tb/tb.mk
+
+.PHONY: all model model-test generated check-generated unit bench mutants lanes-regression \
+        early check-layout ci signoff
+
+all: place
+
+# reference model, cases and unit vectors
+model:
+	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_vectors.py
+	$(PYTHON) model/test_model.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# generated RTL: seed table, covariance and sliding-sum schedules, solver program
+generated:
+	$(PYTHON) scripts/gen_seed_table.py
+	$(PYTHON) scripts/cov_schedule.py
+	$(PYTHON) scripts/schedule.py
+
+check-generated:
+	$(PYTHON) scripts/gen_seed_table.py --check
+	$(PYTHON) scripts/cov_schedule.py --check
+	$(PYTHON) scripts/schedule.py --check
+
+# unit benches
+unit: unit-front fp-unit cov-test solver-unit
+
+# testbench, coverage and mutants as the sign-off command judges them
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(REPORTS)/bench -j $(SIGNOFF_JOBS)
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out $(REPORTS)/mutants -j $(SIGNOFF_JOBS)
+
+# workload at the other sizes, outside the sign-off bench
+lanes-regression:
+	$(MAKE) tb TB_LANES=1
+	$(MAKE) tb TB_LANES=3
+
+# constraints and taps on the placed layout, and the floorplan and scan targets
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(REPORTS)/early -j $(SIGNOFF_JOBS)
+
+check-layout: check_floorplan
+
+ci: model-test check-generated bench mutants lanes-regression place early check-layout
+
+signoff: place
+	$(SIGNOFF) run $(CONFIG) --out $(REPORTS)/signoff -j $(SIGNOFF_JOBS)
