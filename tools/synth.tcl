@@ -34,8 +34,12 @@ foreach macro $macros {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
-# sources
-read_rtl -top helicon_bf $sources
+# sources, at another size where LANES is given
+set defines {}
+if {[info exists env(LANES)]} {
+  set defines [list -define HBF_LANES=$env(LANES)]
+}
+read_rtl -top helicon_bf {*}$defines $sources
 
 # registers as written, so that the layout and the RTL pair by name
 set_register_policy keep
