@@ -42,12 +42,12 @@ Sample beat
 A sample is eight consecutive sample beats. Beat ``b`` (``b = 0..7``) of a
 sample carries channels ``4b`` to ``4b + 3``:
 
-===========  =============================================
-bits         contents
-===========  =============================================
-32k+15:32k   I of channel ``4b + k``, 16-bit two's complement
-32k+31:32k+16  Q of channel ``4b + k``, 16-bit two's complement
-===========  =============================================
+==============  ================================================
+bits            contents
+==============  ================================================
+32k+15:32k      I of channel ``4b + k``, 16-bit two's complement
+32k+31:32k+16   Q of channel ``4b + k``, 16-bit two's complement
+==============  ================================================
 
 Configuration beats may stand between sample beats. They are not counted as
 sample beats, so a sample's beat count goes on after them.

@@ -308,14 +308,22 @@ x[i] * conj(x[j])``. A diagonal costs 25 products for its first entry and
 two for each later one, ``39 - 2d`` in all, and the eight diagonals cost 256
 products.
 
-======  ===================================================================  ===========
-LANES   diagonals per lane                                                   products
-======  ===================================================================  ===========
-1       lane 0: all                                                          256
-2       lane 0: 0, 1, 6, 7; lane 1: 2, 3, 4, 5                               128, 128
-3       lane 0: 0, 1 and 10 terms of the first sum of 7;                     86, 86, 84
-        lane 1: 2, 4, 5 terms of 6 and 15 terms of 7; lane 2: 3, 5, rest of 6
-======  ===================================================================  ===========
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - diagonals per lane
+     - products
+   * - 1
+     - lane 0: all
+     - 256
+   * - 2
+     - lane 0: 0, 1, 6, 7; lane 1: 2, 3, 4, 5
+     - 128, 128
+   * - 3
+     - lane 0: 0, 1 and 10 terms of the first sum of 7; lane 1: 2, 4, 5 terms
+       of the first sum of 6 and 15 terms of 7; lane 2: 3, 5 and the rest of 6
+     - 86, 86, 84
 
 At ``LANES = 3`` the partial first sums of diagonals 6 and 7 are merged by
 one extra 48-bit add before their diagonals go on. A lane is a pipelined

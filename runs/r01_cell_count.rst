@@ -6,13 +6,13 @@ the flow's synthesis step does, at each accepted value of ``LANES``. The
 logic cells are counted as the sign-off command counts them, buffers and
 ties aside.
 
-=====  ===========  ===========  =====  ======  ==============  ==================
-LANES  cells        logic cells  flops  macros  area (um2)      worst slack (ps)
-=====  ===========  ===========  =====  ======  ==============  ==================
-1      52,434       52,323       12,508  8      11,069          -89
-2      83,198       82,940       17,776  10     16,048          -58
-3      112,956      112,648      23,211  12     21,035          -99
-=====  ===========  ===========  =====  ======  ==============  ==================
+=====  =======  ===========  ======  ======  ==========  ================
+LANES  cells    logic cells  flops   macros  area (um2)  worst slack (ps)
+=====  =======  ===========  ======  ======  ==========  ================
+1      52,434   52,323       12,508  8       11,069      -89
+2      83,198   82,940       17,776  10      16,048      -58
+3      112,956  112,648      23,211  12      21,035      -99
+=====  =======  ===========  ======  ======  ==========  ================
 
 ``LANES = 2`` comes nearest to the estimate of 85,000 cells (2.4% under it)
 and is the build value. ``LANES = 3`` would also exceed the 110,000 cells
