@@ -502,5 +502,28 @@ power estimate of the placed design on the workload. The clock tree is
 built for at most 60 ps of slew at the clock pins at the typical corner,
 with the macros' clock pins on the register tree.
 
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The core area follows from the synthesized netlist. After scan the standard
+cells take 13,685 um2 and the ten macros 3,718 um2, so 63% utilization needs
+a core of (13,685 + 3,718) / 0.63 = 27,624 um2. At 1.6:1 that is 210.2 x
+131.4 um. The flow rounds the height to whole groups of eight rows so that the
+north-edge macros' pins stay on the M4 tracks, which gives a core of 213.408 x
+131.760 um (28,119 um2, 62.0% at the floorplan) inside a die of 217.728 x
+136.080 um.
+
+Of the 892.8 ps period, the setup uncertainty takes 27 ps and the 5% late
+derate about 40 ps of a full stage. After about 60 ps of clock-to-output and
+setup of the flip-flops, roughly 730 ps remain for logic and wires in a
+stage. The macros' read data arrive 218 ps after the clock edge (typical view,
+derated by 10% to 240 ps), so every macro output is registered before it
+meets logic. The input ports carry 360 ps and the outputs 450 ps of external
+delay, which leaves about 470 ps and 380 ps for the port register's own path.
+
+A covariance lane's accumulator needs one select, a negate merge and a 48-bit
+add in a cycle. In synthesis with ideal clocks it arrives at 759 ps with
+90 ps of slack, and in a build for speed it arrives at 387 ps.
+
 Full scan uses 16 chains of at most 1,500 flip-flops, stitched by location
 after global placement, with ``scan_en`` buffered as a tree.
