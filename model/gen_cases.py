@@ -16,6 +16,15 @@ import hbf_model as model  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FULL_POSITIVE = 32767
 FULL_NEGATIVE = -32768
+HUGE_EPS = 0x7F000000
+
+# Real samples whose channels 5 to 31 are equal (channels 0 to 4, then the common value).
+# With these, pivot 6 rounds to -2 or below and clamps, so |U(6,7)|^2 overflows and pivot 7
+# becomes -inf. y_6 is exactly zero, which keeps the output finite. Found by search with the model.
+EQUAL_TAIL_SAMPLES = [
+    ([9874, -28599, 6980, -2863, -30537], 2579),
+    ([-18799, -5438, 18257, 26765, -14559], 26852),
+]
 
 
 # stream building
@@ -191,7 +200,54 @@ def case_singular(rng):
             re, im = quarter[c % 4]
             sample.append((a * re - b * im, a * im + b * re))
         stream.sample(sample)
+
+    # loading that overflows to +inf on every pivot
+    stream.config(HUGE_EPS, 0, 1)
+    stream.samples(random_samples(rng, 1))
+
+    # channels 0 to 24 silent without loading, so pivot 0 is +0 under a nonzero trace
+    stream.config(fp.POS_ZERO, 1, 3)
+    stream.samples([leading_silence(rng, 25) for _ in range(3)])
+
+    # channels 0 to 26 silent, so three pivots clamp and r flushes to zero
+    stream.config(fp.POS_ZERO, 0, 1)
+    stream.sample(leading_silence(rng, 27))
+
+    # rows 5 to 7 equal, one window for each solver lane
+    stream.config(fp.POS_ZERO, 0, len(EQUAL_TAIL_SAMPLES))
+    for head, tail in EQUAL_TAIL_SAMPLES:
+        stream.sample([(value, 0) for value in head] + [(tail, 0)] * (model.CHANNELS - 5))
     return stream
+
+
+def leading_silence(rng, silent):
+    data = rng.integers(-8000, 8001, size=(model.CHANNELS - silent, 2))
+    return [(0, 0)] * silent + [(int(a), int(b)) for a, b in data]
+
+
+def check_singular(results):
+    """Confirm that the windows after the rank-one line reach their corners."""
+    huge, leading, flush = results[12:15]
+    equal_tail = results[15:]
+    checks = [
+        ("loading overflows", huge["delta"] == fp.POS_INF and fp.is_nan(huge["z"][0])),
+        ("pivot 0 is +0 under a nonzero trace",
+         leading["pivot_raw"][0] == fp.POS_ZERO and leading["trace"] > 0
+         and leading["clamped"] == [True] + [False] * 7),
+        ("r flushes to zero", flush["clamped"][:3] == [True] * 3
+         and fp.to_float(flush["den"]) > 2.0 ** 127 and flush["den"] != fp.POS_INF
+         and flush["r"] == fp.POS_ZERO),
+    ]
+    for w in equal_tail:
+        checks.append(("pivot 7 is -inf with a finite output",
+                       fp.to_float(w["pivot_raw"][6]) <= -2.0
+                       and w["pivot_raw"][7] == fp.NEG_INF
+                       and w["y"][6] == (fp.POS_ZERO, fp.POS_ZERO)
+                       and not any(fp.is_nan(v) or (v & 0x7F800000) == 0x7F800000 for v in w["z"])))
+    for w, (name, passed) in zip(results[12:], checks):
+        print("  singular centre %d of line %d: %s: %s" % (w["centre"], w["line"], name,
+                                                          "yes" if passed else "NO"), flush=True)
+    return all(passed for _, passed in checks)
 
 
 def case_stress(rng):
@@ -216,6 +272,8 @@ def case_reset_b(rng):
     stream.samples(random_samples(rng, 12))
     return stream
 
+
+CORNERS = {"singular": check_singular}
 
 CASES = [
     ("workload", case_workload, 1),
@@ -256,6 +314,7 @@ def main():
     start = time.time()
     total_clamped = 0
     total_nan = 0
+    missed = []
     for name, build, seed in CASES:
         if args.cases and name not in args.cases:
             continue
@@ -272,9 +331,14 @@ def main():
         print("%-9s beats %5d  samples %4d  lines %3d  outputs %4d  clamped pivots %3d  "
               "NaN outputs %2d" % (name, len(stream.beats), samples, len(line_list),
                                    len(results), clamped, nan_outputs), flush=True)
+        if name in CORNERS and not CORNERS[name](results):
+            missed.append(name)
 
     print("clamped pivots %d, NaN outputs %d, %.1f s" % (total_clamped, total_nan,
                                                          time.time() - start))
+    if missed:
+        print("corners missed in %s" % ", ".join(missed))
+        return 1
     return 0
 
 
