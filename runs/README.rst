@@ -42,3 +42,4 @@ Records
 
 - r01_cell_count.rst: cell counts at LANES 1, 2 and 3, and the choice of 2.
 - r02_first_placement.rst: the outline and the first placed timing.
+- r03_power_estimate.rst: the vectorless power estimate of the placed design.
