@@ -153,8 +153,9 @@ At commit 76ed5b1 every testbench run named above passes bit-exact, with the
 assertions in, at ``LANES = 2`` (sign-off bench check) and at ``LANES = 1``
 and 3 (``make lanes-regression``: intervals 256 and 86, latencies 558 and
 396 cycles). The scheduling script gives a program of 226 cycles at
-``T = 10``. The power estimate of DR-9 and the ``ir`` check are not yet run,
-so DR-9 is open.
+``T = 10``. The power estimate of DR-9 is in run record r03 (vectorless, 84 to
+107 mW, the logic over the 32 mW at which the plan's grid holds). The ``ir``
+check has not run yet, so DR-9 is open.
 
 One proposal was not taken. Reusing the subtracted products from a buffer
 would cut the covariance to 228 products, but it adds a second term to the
