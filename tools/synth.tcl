@@ -56,8 +56,8 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-# build
-synthesize
+# build, keeping the inner stages as hints for the equivalence proof
+synthesize -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.txt
 report_estimate > $out_dir/estimate.txt
