@@ -21,20 +21,32 @@ floorplan_inputs = flow/floorplan.tcl flow/settings.tcl $(BUILD)/synth/$(DESIGN)
 pdn_inputs = flow/pdn.tcl flow/settings.tcl $(BUILD)/floorplan/$(DESIGN).odb
 scan_inputs = flow/scan.tcl flow/settings.tcl $(BUILD)/pdn/$(DESIGN).odb
 place_inputs = flow/place.tcl flow/settings.tcl $(BUILD)/scan/$(DESIGN).odb $(SDC_FILES) $(PLACE_HOOKS)
+cts_inputs = flow/cts.tcl flow/settings.tcl $(BUILD)/place/$(DESIGN).odb $(SDC_FILES)
+route_inputs = flow/route.tcl flow/settings.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC_FILES) $(ROUTE_HOOKS)
+final_inputs = flow/final.tcl flow/settings.tcl $(BUILD)/route/$(DESIGN).odb $(SDC_FILES)
+gds_inputs = scripts/merge_gds.py $(BUILD)/final/$(DESIGN).def
+handoff_inputs = flow/handoff.tcl flow/settings.tcl $(BUILD)/final/$(DESIGN).odb $(SDC_FILES)
 
-.PHONY: synth floorplan pdn scan place image check_floorplan FORCE
+.PHONY: synth floorplan pdn scan place cts route final gds handoff image check_floorplan FORCE
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 pdn: $(BUILD)/pdn/$(DESIGN).odb
 scan: $(BUILD)/scan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+final: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
+handoff: $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/final/$(DESIGN).gds
 
 # Keep the hashes and checkpoints, which make would otherwise delete as intermediate files.
 .PRECIOUS: $(BUILD)/%.inputs $(BUILD)/%/$(DESIGN).odb
 
-# Write the hashes of a stage's inputs, touching the file only when they differ.
+# Write the hashes of a stage's inputs, touching the file only when they differ. A static
+# pattern keeps make from refusing chains that pass two stages' hashes.
+STAGES = synth floorplan pdn scan place cts route final gds handoff
 .SECONDEXPANSION:
-$(BUILD)/%.inputs: FORCE $$($$*_inputs)
+$(patsubst %,$(BUILD)/%.inputs,$(STAGES)): $(BUILD)/%.inputs: FORCE $$($$*_inputs)
 	@mkdir -p $(BUILD)
 	@sha256sum $($*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed, rebuilding"; fi
@@ -48,3 +60,21 @@ $(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb scripts/layout_image.
 # floorplan targets, held against the placed design and its scan chains
 check_floorplan: $(BUILD)/place/$(DESIGN).odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place/$(DESIGN).def $(BUILD)/scan/scan_chains.tsv
+
+# Each layout stage writes its DEF beside its database.
+$(BUILD)/%/$(DESIGN).def: $(BUILD)/%/$(DESIGN).odb ;
+
+# GDS merge of the final layout with the kit's cells; the memories have no layout in the kit
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= /opt/eda/bin/python3
+MACROS = fakeregfile_64x64 fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds.inputs
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/final/$(DESIGN).def $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --cells ,$(GDS_CELLS)) --allow-empty 'fakeram*' --allow-empty 'fakeregfile*' \
+	  2>&1 | tee $(BUILD)/final/merge_gds.log
+

@@ -12,7 +12,8 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 buffer_ports -inputs -outputs
 
 # global placement, from the places that the chains were stitched on
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target -incremental \
+  -density $place_density
 
 # repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement

@@ -9,23 +9,35 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set_thread_count $threads
 set started [clock milliseconds]
 
-# libraries, at the slow corner
+# libraries
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_masters {fakeregfile_64x64 fakeram_256x64 fakeram7_128x64 fakeregfile_128x64}
 set nldm $platform/lib/NLDM
-set liberty_files [list $nldm/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
-foreach vt {LVT SLVT} {
-  lappend liberty_files $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+
+# Give the Liberty files of one process corner (SS, TT or FF). The macros have a typical view
+# only, which every corner reads.
+proc kit_liberty {process} {
+  global nldm macro_masters
+  set files [list $nldm/asap7sc7p5t_SEQ_LVT_${process}_nldm_220123.lib]
+  foreach vt {LVT SLVT} {
+    lappend files $nldm/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+      $nldm/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+      $nldm/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+      $nldm/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  }
+  foreach macro $macro_masters {
+    lappend files $nldm/$macro.lib
+  }
+  return $files
 }
-foreach macro $macro_masters {
-  lappend liberty_files $nldm/$macro.lib
-}
+set liberty_files [kit_liberty SS]
+
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set func_sdc constraints/helicon_bf_func.sdc
+
+# Timing corners from the clock tree on. Placement times the slow corner alone.
+set corner_process {slow SS fast FF}
 
 # floorplan
 set utilization 0.63
@@ -80,12 +92,45 @@ set scan_density 0.70
 
 # placement
 set place_density 0.70
+# Aim the routability swelling below full demand, because the clock tree and hold buffers come
+# later and land in the densest multiplier areas.
+set routability_target 0.85
 set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
 
-# Load the kit's layout and timing views.
-proc read_views {} {
+# clock tree, in ps
+set clock_max_slew 60
+set clock_max_skew 30
+set clock_wire_layer M5
+# Each macro gets a buffer of its own on the register tree, hung where its clock pins see the
+# mean register arrival less a lead, because the fakeram inputs ask for 50 ps of hold.
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_lead 25
+set macro_clock_candidates 12
+set macro_clock_reach 40
+set macro_buffer_delay 25
+set macro_wire_delay 1.0
+set setup_margin 0
+set hold_margin 5
+
+# routing, M7 at the top so that M8 and M9 carry only the grid
+set bottom_layer M2
+set top_layer M7
+set macro_pin_layer M4
+set macro_guard_layer M5
+set macro_guard_reach 0.06
+set spread_rounds 3
+set spread_margin 1.0
+set extraction_rules $platform/rcx_patterns.rules
+
+# final and hand-off
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set abstract_bloat 0
+
+# Load the kit's layout and timing views, at the slow corner alone or at the corners named in a
+# dictionary of corner and process.
+proc read_views {{corners {}}} {
   global tech_lef cell_lefs macro_masters platform liberty_files
   read_lef $tech_lef
   foreach lef $cell_lefs {
@@ -94,15 +139,24 @@ proc read_views {} {
   foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
   }
-  foreach lib $liberty_files {
-    read_liberty $lib
+  if {![llength $corners]} {
+    foreach lib $liberty_files {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}[dict keys $corners]
+  dict for {corner process} $corners {
+    foreach lib [kit_liberty $process] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
 # Read a stage's database, with the views and the wire values.
-proc read_stage {stage} {
+proc read_stage {stage {corners {}}} {
   global build design platform
-  read_views
+  read_views $corners
   read_db $build/$stage/$design.odb
   source $platform/setRC.tcl
 }
@@ -126,3 +180,66 @@ proc run_hooks {variable} {
     }
   }
 }
+
+# Give a pin's clock arrival at a corner, midway between early and late as sign-off takes it.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin] ($corner)"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Report, at each corner, the spread of the register clock arrivals, the registers on port paths
+# and the macro clock pins against the mean, and the slowest clock edge at a register.
+proc report_clock_tree {stage corners} {
+  global clock_max_slew macro_masters
+  set inputs [lmap port [all_inputs] { if {[get_name $port] eq "clk"} continue; set port }]
+  set port_registers {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set inst [get_cells -of_objects $pin]
+    if {[string match SDFH* [get_property $inst ref_name]] && [get_full_name $inst] ni $port_registers} {
+      lappend port_registers [get_full_name $inst]
+    }
+  }
+  set registers {}
+  set macro_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+      lappend macro_pins $pin
+    } elseif {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend registers $pin
+    }
+  }
+  set slew 0.0
+  foreach pin $registers {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  puts [format "%s: %d registers, %d on port paths, clock slew at most %.1f ps (limit %.1f)" \
+    $stage [llength $registers] [llength $port_registers] $slew $clock_max_slew]
+  foreach corner $corners {
+    set arrivals [dict create]
+    foreach pin $registers {
+      dict set arrivals [get_full_name [get_cells -of_objects $pin]] [clock_arrival $pin $corner]
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set port_offset 0.0
+    foreach inst $port_registers {
+      set offset [expr {[dict get $arrivals $inst] - $mean}]
+      if {abs($offset) > abs($port_offset)} {
+        set port_offset $offset
+        set worst $inst
+      }
+    }
+    puts [format "%s: %s mean arrival %.1f ps, registers %.1f to %.1f, port registers within %.1f (%s)" \
+      $stage $corner $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      $port_offset $worst]
+    foreach pin $macro_pins {
+      puts [format "%s: %s macro %s at %+.1f ps" $stage $corner [get_full_name $pin] \
+        [expr {[clock_arrival $pin $corner] - $mean}]]
+    }
+  }
+}
+

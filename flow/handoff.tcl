@@ -1,0 +1,125 @@
+# helicon-bf hand-off views
+
+source flow/settings.tcl
+set process [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : "TT"}]
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+set corner [string tolower $process]
+read_views [dict create $corner $process]
+read_db $build/final/$design.odb
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set out $build/handoff
+file mkdir $out
+puts "handoff: $mode mode at $process"
+
+# Copy a constraint file into a folder without its set_driving_cell lines, and the files it
+# sources from the project likewise. Give the path of the copy.
+proc copy_without_drivers {path folder} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^\s*set_driving_cell\M} $line]} continue
+    if {[regexp {^(\s*source\s+)(constraints/\S+)\s*$} $line -> head inner]} {
+      set line "$head[copy_without_drivers $inner $folder]"
+    }
+    lappend kept $line
+  }
+  set copy $folder/[file tail $path]
+  set file [open $copy w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+  return $copy
+}
+
+# The views are written without the ports' driving cells, because a timing model counts the
+# clock port's driver into every arc and hides hold at the chip level.
+set sdc_folder $out/sdc_$corner
+file mkdir $sdc_folder
+set ::clock_tree_built 1
+read_sdc [copy_without_drivers constraints/${design}_$mode.sdc $sdc_folder]
+define_process_corner -ext_model_index 0 $extraction_rules
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $out/${design}_$process.spef
+read_spef $out/${design}_$process.spef
+puts [format "handoff: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# shift mode gives only its constraints
+if {$mode ne "func"} {
+  write_sdc -map_hpins $out/${design}_$mode.sdc
+  puts "handoff: wrote $out/${design}_$mode.sdc"
+  exit
+}
+
+# timing model of this corner
+write_timing_model -library_name ${design}_$process -cell_name $design $out/${design}_$process.lib
+puts "handoff: wrote $out/${design}_$process.lib and $out/${design}_$process.spef"
+if {$process ne "TT"} {
+  exit
+}
+
+# clock edges at the typical corner, which the tree is held to
+set slew 0.0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} continue
+  set slew [expr {max($slew, [get_property $pin slew_max])}]
+}
+puts [format "handoff: clock slew at the registers at most %.1f ps at TT (limit %.1f)" $slew $clock_max_slew]
+if {$slew > $clock_max_slew} {
+  error "handoff: the clock slew of $slew ps at TT passes the limit of $clock_max_slew ps"
+}
+
+# netlist and functional constraints
+write_verilog $out/$design.v
+file copy -force $build/final/scan_chains.tsv $out/scan_chains.tsv
+write_sdc -map_hpins $out/${design}_func.sdc
+
+# The reserved tracks carry obstructions only for the block's own router. Take them out before
+# the abstract is written, so that the chip sees those tracks free.
+set layer [$tech findLayer $reserved_layer]
+set removed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $layer && [$box getDX] == [$layer getWidth]} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+puts "handoff: took $removed reservations off $reserved_layer"
+write_abstract_lef -bloat_factor $abstract_bloat $out/$design.lef
+
+# check that the abstract leaves every reserved track free
+set tracks [[$block findTrackGrid $layer] getGridX]
+set dbu [$tech getDbUnitsPerMicron]
+set half [expr {[$layer getWidth] / 2}]
+set file [open $out/$design.lef]
+set text [read $file]
+close $file
+set blocked 0
+set reserved 0
+foreach section [regexp -all -inline {OBS.*?END} $text] {
+  set current ""
+  foreach line [split $section \n] {
+    if {[regexp {LAYER\s+(\S+)} $line -> current]} continue
+    if {$current ne $reserved_layer} continue
+    if {[regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} {
+      for {set index 0} {$index < [llength $tracks]} {incr index $reserved_every} {
+        set track [lindex $tracks $index]
+        if {$track + $half > round($x0 * $dbu) && $track - $half < round($x1 * $dbu)} {
+          incr blocked
+          break
+        }
+      }
+    }
+  }
+}
+for {set index 0} {$index < [llength $tracks]} {incr index $reserved_every} {
+  incr reserved
+}
+puts "handoff: $reserved reserved $reserved_layer tracks, $blocked obstructions in the abstract cover one"
+if {$blocked} {
+  error "handoff: the abstract covers reserved $reserved_layer tracks"
+}
+puts "handoff: wrote $out/$design.lef, $out/$design.v and $out/${design}_func.sdc"
