@@ -1,0 +1,80 @@
+# helicon-bf checks of the project's own
+
+# layout under check, the final one unless LAYOUT_STAGE names another
+LAYOUT_STAGE ?= final
+LAYOUT_DEF ?= $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).def
+LAYOUT_SPEF ?= $(wildcard $(BUILD)/$(LAYOUT_STAGE)/$(DESIGN).spef)
+FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
+SCAN_CHAINS ?= $(BUILD)/scan/scan_chains.tsv
+SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+CHECKS_BUILD ?= $(BUILD)/checks/$(LAYOUT_STAGE)
+LAYOUT_NETLIST ?= $(CHECKS_BUILD)/$(DESIGN).v
+CHECK_THREADS ?= 3
+OPENROAD ?= openroad
+STA_RUN = DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) THREADS=$(CHECK_THREADS) \
+          $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit
+
+# The kit has cell models under RVT names alone, so each file is copied under the LVT and SLVT
+# names that the netlists use. Its primitives are guarded, so the second copy skips them.
+KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS = asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+             asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+             asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v
+CELL_MODELS = $(CHECKS_BUILD)/cells/cells.f
+
+.PHONY: checks check_vt_share check_utilization check_accumulator_slack check_clock_slew \
+        check_scan_shift check_reset check_equiv layout_netlist
+
+checks: check_vt_share check_utilization check_accumulator_slack check_clock_slew \
+        check_scan_shift check_reset check_equiv
+
+check_vt_share:
+	$(PYTHON) scripts/check_vt_share.py $(LAYOUT_DEF)
+
+check_utilization:
+	$(PYTHON) scripts/check_utilization.py $(LAYOUT_DEF) $(FLOORPLAN_DEF)
+
+check_accumulator_slack:
+	$(STA_RUN) scripts/check_accumulator_slack.tcl
+
+check_clock_slew:
+	$(STA_RUN) scripts/check_clock_slew.tcl
+
+# Write the netlist of the layout afresh on every run. The checks take the layout as it stands,
+# so no prerequisite may lead make into rebuilding a layout stage.
+layout_netlist:
+	@mkdir -p $(dir $(LAYOUT_NETLIST))
+	@test -f $(LAYOUT_DEF) || { echo "no layout $(LAYOUT_DEF)"; exit 1; }
+	printf '%s\n' 'source flow/settings.tcl' 'read_views' 'read_def $(LAYOUT_DEF)' 'write_verilog $(LAYOUT_NETLIST).new' \
+	  | THREADS=$(CHECK_THREADS) $(OPENROAD) -no_init -exit /dev/stdin > $(LAYOUT_NETLIST).log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_NETLIST).log; exit 1; }
+	mv $(LAYOUT_NETLIST).new $(LAYOUT_NETLIST)
+
+$(CELL_MODELS): $(addprefix $(KIT_MODEL_DIR)/,$(KIT_MODELS))
+	@mkdir -p $(@D)
+	@rm -f $@
+	for vt in L SL; do \
+	  for file in $(KIT_MODELS); do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$vt'/g' $(KIT_MODEL_DIR)/$$file > $(@D)/$${vt}_$$file || exit 1; \
+	    echo $(abspath $(@D))/$${vt}_$$file >> $@; \
+	  done; \
+	done
+
+check_scan_shift: layout_netlist $(CELL_MODELS)
+	$(PYTHON) tests/scan/run_scan.py $(LAYOUT_NETLIST) $(SCAN_CHAINS) --cells $(CELL_MODELS) \
+	  --build $(CHECKS_BUILD)/scan --simulator '$(SIM_CMD)'
+
+# the RTL, the synthesized netlist and the layout's, each from X
+check_reset: layout_netlist $(CELL_MODELS)
+	$(PYTHON) tests/reset/run_reset.py rtl --cells $(CELL_MODELS) \
+	  --build $(CHECKS_BUILD)/reset/rtl --simulator '$(SIM_CMD)'
+	$(PYTHON) tests/reset/run_reset.py $(SYNTH_NETLIST) --cells $(CELL_MODELS) \
+	  --build $(CHECKS_BUILD)/reset/synth --simulator '$(SIM_CMD)'
+	$(PYTHON) tests/reset/run_reset.py $(LAYOUT_NETLIST) --cells $(CELL_MODELS) \
+	  --build $(CHECKS_BUILD)/reset/layout --simulator '$(SIM_CMD)'
+
+# The proof of the whole block rarely ends without the inner stages of synthesis as hints.
+EQUIV_HINTS ?= $(wildcard $(BUILD)/synth/stages)
+
+check_equiv: layout_netlist
+	$(EQUIV_CMD) $(LAYOUT_NETLIST) $(CHECKS_BUILD)/equiv $(if $(EQUIV_HINTS),--hints $(EQUIV_HINTS))
