@@ -67,7 +67,20 @@ add_straps macros M5 $macro_strap_m5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# Lift the reservations on M7 while the grid is built and put them back after, because pdngen
+# drops every M7 strap beside one of them and leaves a single strap a net.
+set reservations {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $reserved_layer} {
+    lappend reservations [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 pdngen
+foreach box $reservations {
+  odb::dbObstruction_create $block [$tech findLayer $reserved_layer] {*}$box
+}
 
 # check that no supply shape on the reserved layer covers a reserved track
 set layer [$tech findLayer $reserved_layer]

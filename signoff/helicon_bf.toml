@@ -63,3 +63,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous to the block and enters only the reset synchronizer"
+
+# Feed points at the chip's bumps, 40 um apart on the M9 straps, VSS half a pitch from VDD
+[power]
+sources.VDD = [["M9", 18.16, 20.0], ["M9", 18.16, 60.0], ["M9", 18.16, 100.0], ["M9", 58.16, 20.0], ["M9", 58.16, 60.0], ["M9", 58.16, 100.0], ["M9", 98.16, 20.0], ["M9", 98.16, 60.0], ["M9", 98.16, 100.0], ["M9", 138.16, 20.0], ["M9", 138.16, 60.0], ["M9", 138.16, 100.0], ["M9", 178.16, 20.0], ["M9", 178.16, 60.0], ["M9", 178.16, 100.0]]
+sources.VSS = [["M9", 43.16, 40.0], ["M9", 43.16, 80.0], ["M9", 43.16, 120.0], ["M9", 83.16, 40.0], ["M9", 83.16, 80.0], ["M9", 83.16, 120.0], ["M9", 123.16, 40.0], ["M9", 123.16, 80.0], ["M9", 123.16, 120.0], ["M9", 163.16, 40.0], ["M9", 163.16, 80.0], ["M9", 163.16, 120.0], ["M9", 203.16, 40.0], ["M9", 203.16, 80.0], ["M9", 203.16, 120.0]]
