@@ -11,11 +11,12 @@ include tests/unit/fp.mk
 include tests/unit/cov.mk
 include tests/unit/solver.mk
 include tb/tb.mk
+include scripts/checks.mk
 
 .PHONY: all model model-test generated check-generated unit bench mutants lanes-regression \
-        early check-layout ci signoff
+        early check-layout layout-checks ci signoff
 
-all: place
+all: handoff
 
 # reference model, cases and unit vectors
 model:
@@ -58,7 +59,18 @@ early: place
 
 check-layout: check_floorplan
 
-ci: model-test check-generated bench mutants lanes-regression place early check-layout
+# the routed layout: constraints, macros, supplies, routing and slack as the sign-off command
+# judges them, then the equivalence proof of the last netlist
+layout-checks: final
+	$(SIGNOFF) run $(CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack \
+	  --out $(REPORTS)/layout -j $(SIGNOFF_JOBS)
+	$(MAKE) check_equiv
 
-signoff: place
-	$(SIGNOFF) run $(CONFIG) --out $(REPORTS)/signoff -j $(SIGNOFF_JOBS)
+ci: model-test check-generated bench mutants lanes-regression place early check-layout layout-checks
+
+# every level from a clean checkout to GDS, the whole sign-off run and the project's own checks
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(REPORTS)/signoff -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
