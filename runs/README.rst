@@ -36,6 +36,42 @@ The records below the table give the cause and the fix of each.
      - none estimated
      - not run
      - 13,685 with scan (floorplan)
+   * - r05 global route, congestion at the M5 straps
+     - b11788b
+     - global route
+     - +18.8 (SS, after route)
+     - 0
+     - +7.4 (FF)
+     - 20 edges, then 1
+     - not run
+     - not recorded
+   * - r06 detailed route, memory pin columns
+     - b11788b
+     - detailed route
+     - +18.8
+     - 0
+     - +7.4
+     - 1 edge
+     - 688, then 0 (signal)
+     - not recorded
+   * - r08 first full sign-off
+     - b11788b
+     - GDS, sign-off
+     - +18.4 (SS)
+     - 0
+     - +7.2 (FF)
+     - 1 edge
+     - 0 router, 5 deck (grid)
+     - 14,930
+   * - r09 grid with the M7 reservations lifted
+     - b11788b with the patch of commit after it
+     - GDS, ir and drc only
+     - +16.1
+     - 0
+     - +5.5
+     - 0
+     - 0 router, 8 deck (grid)
+     - not recorded
 
 Records
 -------
@@ -43,3 +79,9 @@ Records
 - r01_cell_count.rst: cell counts at LANES 1, 2 and 3, and the choice of 2.
 - r02_first_placement.rst: the outline and the first placed timing.
 - r03_power_estimate.rst: the vectorless power estimate of the placed design.
+- r04_cts_macro_clocks.rst: the memories' clock pins on the register tree.
+- r05_route_congestion.rst: crowded gcell edges at the M5 straps.
+- r06_route_macro_pins.rst: router markers along the memories' pin columns.
+- r07_final_extraction.rst: extracted wires not handed to the timer.
+- r08_signoff_first_full.rst: the first full sign-off run, 26 checks passed.
+- r09_grid_m7_straps.rst: one M7 strap a net, and IR drop from 105% to 8.3%.
