@@ -64,7 +64,7 @@ The records below the table give the cause and the fix of each.
      - 0 router, 5 deck (grid)
      - 14,930
    * - r09 grid with the M7 reservations lifted
-     - b11788b with the patch of commit after it
+     - ccb79bb (trial)
      - GDS, ir and drc only
      - +16.1
      - 0
