@@ -532,9 +532,8 @@ RTL freeze
 ----------
 
 The RTL as last changed in commit a889ccf is frozen, after the first full
-pass (run r08)
-closed setup and hold in both modes at every corner with no RTL change
-called for. The outline that the 63% starting utilization gives for this
+pass (run r08) closed setup and hold in both modes at every corner with no
+RTL change called for. The outline that the 63% starting utilization gives for this
 RTL is a die of 214.272 x 133.920 um (28,695 um2) around a core of 209.952 x
 129.600 um (27,210 um2), which can now join the limits. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded
