@@ -85,3 +85,4 @@ Records
 - r07_final_extraction.rst: extracted wires not handed to the timer.
 - r08_signoff_first_full.rst: the first full sign-off run, 26 checks passed.
 - r09_grid_m7_straps.rst: one M7 strap a net, and IR drop from 105% to 8.3%.
+- r10_checks_final.rst: the project's own checks on the final layout.
