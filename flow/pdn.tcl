@@ -78,6 +78,25 @@ foreach obstruction [$block getObstructions] {
   }
 }
 pdngen
+
+# Carry each M7 strap 60 nm past its end, because pdngen stops it flush with the outer M8 strap
+# and the deck wants 11 nm of M7 beyond the V7 cuts there.
+set m7_end [expr {round(0.06 * $dbu)}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7} continue
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y0 [$box yMin]
+      set y1 [$box yMax]
+      odb::dbSBox_create $swire $m7 $x0 [expr {$y0 - $m7_end}] $x1 [expr {$y0 + $m7_end}] STRIPE
+      odb::dbSBox_create $swire $m7 $x0 [expr {$y1 - $m7_end}] $x1 [expr {$y1 + $m7_end}] STRIPE
+    }
+  }
+}
+
 foreach box $reservations {
   odb::dbObstruction_create $block [$tech findLayer $reserved_layer] {*}$box
 }

@@ -68,12 +68,12 @@ set reserved_every 3
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m6 {width 0.416 spacing 0.096 pitch 5.4 offset 0.513}
 # M7 straps every 90 tracks, a multiple of three, so that every strap keeps off the reserved tracks.
-set strap_m7_pitch_tracks 90
+set strap_m7_pitch_tracks 30
 # The M9 straps are the block's supply pins, four pairs to each 40 um of the chip's bump grid.
-set mesh_m8 {width 1.6 spacing 3.4 pitch 10.0 offset 1.0}
-set mesh_m9 {width 1.6 spacing 3.4 pitch 10.0 offset 1.0}
+set mesh_m8 {width 2.0 spacing 2.0 pitch 8.0 offset 5.84}
+set mesh_m9 {width 3.8 spacing 1.2 pitch 10.0 offset 1.0}
 set macro_strap_m5 {width 0.12 spacing 0.312 pitch 1.08 offset 0.15}
 # End the macro grids half a row halo short of the rows, so that the core straps still reach
 # the rails beside the north and south macros.
