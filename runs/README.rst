@@ -73,6 +73,16 @@ The records below the table give the cause and the fix of each.
      - 0 router, 8 deck (grid)
      - not recorded
 
+   * - r11 grid mesh under the bumps
+     - ef2740e
+     - GDS, layout checks, ir and drc
+     - +14.2 (SS)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0 router, 0 deck
+     - not recorded
+
 Records
 -------
 
@@ -86,3 +96,4 @@ Records
 - r08_signoff_first_full.rst: the first full sign-off run, 26 checks passed.
 - r09_grid_m7_straps.rst: one M7 strap a net, and IR drop from 105% to 8.3%.
 - r10_checks_final.rst: the project's own checks on the final layout.
+- r11_grid_mesh.rst: M8 straps under the bump rows, drop 2.06% (VDD) and 3.59% (VSS).
