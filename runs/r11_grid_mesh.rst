@@ -38,3 +38,9 @@ The deck's markers that stock blocks also show grew from 34,171 to 52,524,
 mostly V7.M8.AUX.2 from the extra V7 arrays, and 12 M5.W.5 markers appear;
 the DRC deck ran on 62 of the die's 308 windows. Global-route capacity fell
 about 5% on M6 and 9% on M7, at 25% and 7.5% use.
+
+The project's clock-tree slew check on the rebuilt layout finds 6 of 19,855
+pins over 60 ps at TT in both modes, worst 74.1 ps, all at the outputs of the
+buffers that drive the memories' clock pins
+(``clkbuf_macro_g_lane_1_u_solver_u_copy_a_u_macro/Y``). The next clock tree
+run should give those buffers a larger size.
