@@ -53,3 +53,8 @@ max = 128
 figure = "latency_over_five_intervals_cycles"
 value = "bench_window_latency_cycles - 5 * bench_output_interval_cycles"
 max = 0
+
+# Outline at the 63% starting utilization of the frozen RTL, 214.272 x 133.920 um
+[[goal]]
+figure = "die_area_um2"
+max = 28696
