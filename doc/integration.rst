@@ -39,7 +39,7 @@ still face their neighbours.
 Signals use M1 to M7. One M7 track in three is left free over the whole block
 for the chip's sample distribution bus, and the LEF shows those tracks free.
 M8 and M9 carry the block's power. Its supply pins are the M9 straps, which
-you feed from the bump grid at a 40 um pitch.
+the chip's bumps feed as the power section below says.
 
 Clock and reset
 ---------------
@@ -52,6 +52,25 @@ for at least 4 clock edges.
 
 Power
 -----
+
+The block takes its supplies from the chip's bump array through its M9
+straps, so each instance must be placed on that array. Each rail's bumps lie
+on a 40 um square grid, and the block needs them at these positions from its
+origin, the lower-left corner of the die:
+
+=======  ================================  ===============================
+rail     bump positions (um)               bumps on the block
+=======  ================================  ===============================
+VDD      x = 8.16 + 40i, y = 28.0 + 40j    18 (6 columns, 3 rows)
+VSS      x = 23.16 + 40i, y = 8.0 + 40j    20 (5 columns, 4 rows)
+=======  ================================  ===============================
+
+Every bump of either grid that falls on the block feeds it. The positions
+are crossings of the rail's M8 and M9 straps, and of the grid offsets that
+meet such crossings they give the shortest reach (35 um) from any point of
+the core to a bump of each rail. A copy mirrored about the vertical axis
+needs its VDD bumps at x = 206.112 - 40i and its VSS bumps at
+x = 191.112 - 40i from the same origin.
 
 The IR-drop limit of 2.5% per rail is the block's own share, with the macros
 counted at 2.0 mW (single-port) and 3.0 mW (two-port). The chip's grid drop

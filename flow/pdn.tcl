@@ -42,6 +42,38 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_straps core M5 $strap_m5
 add_straps core M6 $strap_m6
+# Give the rows beside each macro a strap pair of their own, because the core straps stop at the
+# macro's halo and can leave those rows fed from one side only, up to a whole pitch away. A pair
+# that would crowd a core pair and its via stacks moves past it.
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set core_x1 [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set strap_width [dict get $strap_m5 width]
+set strap_gap [dict get $strap_m5 spacing]
+set strap_pitch [dict get $strap_m5 pitch]
+set pair_width [expr {2 * $strap_width + $strap_gap}]
+set first_pair [expr {$core_x0 + [dict get $strap_m5 offset] - $strap_width / 2}]
+set row_halo [lindex $macro_row_halo 0]
+set side_offsets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set east [expr {[$box xMax] / double($dbu) + $row_halo + $side_strap_inset}]
+  set west [expr {[$box xMin] / double($dbu) - $row_halo - $side_strap_inset - $pair_width}]
+  foreach x [list $east $west] step {1 -1} {
+    set core [expr {$first_pair + $strap_pitch * round(($x - $first_pair) / $strap_pitch)}]
+    if {$x < $core + $pair_width + $side_strap_clearance && $x + $pair_width + $side_strap_clearance > $core} {
+      set x [expr {$core + $step * ($pair_width + $side_strap_clearance)}]
+    }
+    if {$x < $core_x0 || $x + $pair_width > $core_x1} continue
+    lappend side_offsets [expr {$x - $core_x0 + $strap_width / 2}]
+  }
+}
+foreach offset [lsort -real -unique $side_offsets] {
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_gap \
+    -pitch [expr {$core_x1 - $core_x0}] -offset $offset -number_of_straps 1
+}
+puts "pdn: [llength [lsort -unique $side_offsets]] M5 strap pairs beside the macros"
+
 
 # M7 straps take one track each, and VDD and VSS stand three tracks apart, so both stay off
 # the reserved tracks.

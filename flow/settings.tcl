@@ -69,12 +69,15 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.416 spacing 0.096 pitch 5.4 offset 0.513}
-# M7 straps every 90 tracks, a multiple of three, so that every strap keeps off the reserved tracks.
-set strap_m7_pitch_tracks 30
+# M7 straps every 15 tracks, a multiple of three, so that every strap keeps off the reserved tracks.
+set strap_m7_pitch_tracks 15
 # The M9 straps are the block's supply pins, four pairs to each 40 um of the chip's bump grid.
 set mesh_m8 {width 2.0 spacing 2.0 pitch 8.0 offset 5.84}
 set mesh_m9 {width 3.8 spacing 1.2 pitch 10.0 offset 1.0}
 set macro_strap_m5 {width 0.12 spacing 0.312 pitch 1.08 offset 0.15}
+# M5 pairs beside each macro sit this far into the rows and keep this clear of a core pair.
+set side_strap_inset 0.2
+set side_strap_clearance 0.3
 # End the macro grids half a row halo short of the rows, so that the core straps still reach
 # the rails beside the north and south macros.
 set macro_grid_halo {1.08 0.54}

@@ -64,7 +64,8 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous to the block and enters only the reset synchronizer"
 
-# Feed points at the chip's bumps, 40 um apart on the M9 straps, VSS half a pitch from VDD
+# Feed points at the chip's bumps, as the integration notes place an instance: each rail on a
+# 40 um grid, VDD from (8.16, 28.0) and VSS from (23.16, 8.0), every bump on the block taken
 [power]
-sources.VDD = [["M9", 18.16, 20.0], ["M9", 18.16, 60.0], ["M9", 18.16, 100.0], ["M9", 58.16, 20.0], ["M9", 58.16, 60.0], ["M9", 58.16, 100.0], ["M9", 98.16, 20.0], ["M9", 98.16, 60.0], ["M9", 98.16, 100.0], ["M9", 138.16, 20.0], ["M9", 138.16, 60.0], ["M9", 138.16, 100.0], ["M9", 178.16, 20.0], ["M9", 178.16, 60.0], ["M9", 178.16, 100.0]]
-sources.VSS = [["M9", 43.16, 40.0], ["M9", 43.16, 80.0], ["M9", 43.16, 120.0], ["M9", 83.16, 40.0], ["M9", 83.16, 80.0], ["M9", 83.16, 120.0], ["M9", 123.16, 40.0], ["M9", 123.16, 80.0], ["M9", 123.16, 120.0], ["M9", 163.16, 40.0], ["M9", 163.16, 80.0], ["M9", 163.16, 120.0], ["M9", 203.16, 40.0], ["M9", 203.16, 80.0], ["M9", 203.16, 120.0]]
+sources.VDD = [["M9", 8.16, 28.0], ["M9", 8.16, 68.0], ["M9", 8.16, 108.0], ["M9", 48.16, 28.0], ["M9", 48.16, 68.0], ["M9", 48.16, 108.0], ["M9", 88.16, 28.0], ["M9", 88.16, 68.0], ["M9", 88.16, 108.0], ["M9", 128.16, 28.0], ["M9", 128.16, 68.0], ["M9", 128.16, 108.0], ["M9", 168.16, 28.0], ["M9", 168.16, 68.0], ["M9", 168.16, 108.0], ["M9", 208.16, 28.0], ["M9", 208.16, 68.0], ["M9", 208.16, 108.0]]
+sources.VSS = [["M9", 23.16, 8.0], ["M9", 23.16, 48.0], ["M9", 23.16, 88.0], ["M9", 23.16, 128.0], ["M9", 63.16, 8.0], ["M9", 63.16, 48.0], ["M9", 63.16, 88.0], ["M9", 63.16, 128.0], ["M9", 103.16, 8.0], ["M9", 103.16, 48.0], ["M9", 103.16, 88.0], ["M9", 103.16, 128.0], ["M9", 143.16, 8.0], ["M9", 143.16, 48.0], ["M9", 143.16, 88.0], ["M9", 143.16, 128.0], ["M9", 183.16, 8.0], ["M9", 183.16, 48.0], ["M9", 183.16, 88.0], ["M9", 183.16, 128.0]]
