@@ -107,8 +107,9 @@ set clock_max_slew 60
 set clock_max_skew 30
 set clock_wire_layer M5
 # Each macro gets a buffer of its own on the register tree, hung where its clock pins see the
-# mean register arrival less a lead, because the fakeram inputs ask for 50 ps of hold.
-set macro_clock_buffer BUFx6f_ASAP7_75t_L
+# mean register arrival less a lead, because the fakeram inputs ask for 50 ps of hold. A two-port
+# memory's two clock pins load it with 50 fF, which gave 73 ps of slew at TT from a BUFx6f.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead 25
 set macro_clock_candidates 12
 set macro_clock_reach 40
