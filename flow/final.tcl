@@ -1,7 +1,7 @@
 # helicon-bf final database
 
 source flow/settings.tcl
-read_stage route $corner_process
+read_stage eco
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $func_sdc
@@ -42,15 +42,9 @@ write_stage final
 write_verilog $build/final/$design.v
 file copy -force $build/scan/scan_chains.tsv $build/final/scan_chains.tsv
 
-# timing on extracted wires at both corners
+# Extract the final wires. Timing is read from this SPEF one mode and corner a session, as
+# sign-off reads it, because port budgets chosen with several corners loaded can be off at one.
 define_process_corner -ext_model_index 0 $extraction_rules
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/final/$design.spef
-read_spef $build/final/$design.spef
-foreach corner [dict keys $corner_process] {
-  puts [format "final: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
-    [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-    [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -23,11 +23,13 @@ scan_inputs = flow/scan.tcl flow/settings.tcl $(BUILD)/pdn/$(DESIGN).odb
 place_inputs = flow/place.tcl flow/settings.tcl $(BUILD)/scan/$(DESIGN).odb $(SDC_FILES) $(PLACE_HOOKS)
 cts_inputs = flow/cts.tcl flow/settings.tcl $(BUILD)/place/$(DESIGN).odb $(SDC_FILES)
 route_inputs = flow/route.tcl flow/settings.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC_FILES) $(ROUTE_HOOKS)
-final_inputs = flow/final.tcl flow/settings.tcl $(BUILD)/route/$(DESIGN).odb $(SDC_FILES)
+eco_inputs = flow/eco.tcl flow/settings.tcl $(BUILD)/route/$(DESIGN).odb $(SDC_FILES) $(ECO_HOOKS)
+final_inputs = flow/final.tcl flow/settings.tcl $(BUILD)/eco/$(DESIGN).odb $(SDC_FILES)
 gds_inputs = scripts/merge_gds.py $(BUILD)/final/$(DESIGN).def
+timing_inputs = flow/timing.tcl flow/settings.tcl $(BUILD)/final/$(DESIGN).odb $(SDC_FILES)
 handoff_inputs = flow/handoff.tcl flow/settings.tcl $(BUILD)/final/$(DESIGN).odb $(SDC_FILES)
 
-.PHONY: synth floorplan pdn scan place cts route final gds handoff image check_floorplan FORCE
+.PHONY: synth floorplan pdn scan place cts route eco final gds timing handoff image check_floorplan FORCE
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 pdn: $(BUILD)/pdn/$(DESIGN).odb
@@ -35,16 +37,18 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
-handoff: $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/final/$(DESIGN).gds
+timing: $(BUILD)/timing/summary.txt
+handoff: $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/final/$(DESIGN).gds $(BUILD)/timing/summary.txt
 
 # Keep the hashes and checkpoints, which make would otherwise delete as intermediate files.
 .PRECIOUS: $(BUILD)/%.inputs $(BUILD)/%/$(DESIGN).odb
 
 # Write the hashes of a stage's inputs, touching the file only when they differ. A static
 # pattern keeps make from refusing chains that pass two stages' hashes.
-STAGES = synth floorplan pdn scan place cts route final gds handoff
+STAGES = synth floorplan pdn scan place cts route eco final gds timing handoff
 .SECONDEXPANSION:
 $(patsubst %,$(BUILD)/%.inputs,$(STAGES)): $(BUILD)/%.inputs: FORCE $$($$*_inputs)
 	@mkdir -p $(BUILD)

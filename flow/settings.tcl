@@ -116,7 +116,9 @@ set macro_clock_reach 40
 set macro_buffer_delay 25
 set macro_wire_delay 1.0
 set setup_margin 0
-set hold_margin 5
+# Hold is repaired to 10 ps, the 4 to 6 ps that flat timing at the chip reads worse inside a block
+# and the rest for the reroute and extraction after the last repair.
+set hold_margin 10
 
 # routing, M7 at the top so that M8 and M9 carry only the grid
 set bottom_layer M2
