@@ -26,16 +26,24 @@ set modes [setting CLOCK_SLEW_MODES {func shift}]
 set corners [setting CLOCK_SLEW_CORNERS {SS TT FF}]
 
 # Run each mode and corner in a session of its own, since a session holds one set of constraints.
+# TIMING_CMD gives the command that starts a session, up to the script's name.
 if {[llength $modes] * [llength $corners] > 1} {
   if {[setting SDC_FILE ""] ne "" && [llength $modes] > 1} {
     fail "SDC_FILE holds the constraints of one mode, so name that mode in CLOCK_SLEW_MODES"
+  }
+  set session [setting TIMING_CMD ""]
+  if {$session eq ""} {
+    fail "TIMING_CMD gives no command to time each mode and corner with"
   }
   set failed {}
   foreach mode $modes {
     foreach corner $corners {
       set ::env(CLOCK_SLEW_MODES) $mode
       set ::env(CLOCK_SLEW_CORNERS) $corner
-      if {[catch {exec openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr}]} {
+      if {[catch {exec {*}$session [info script] >@ stdout 2>@ stderr} message details]} {
+        if {[lindex [dict get $details -errorcode] 0] ne "CHILDSTATUS"} {
+          say "FAIL $mode $corner: $message"
+        }
         lappend failed "$mode $corner"
       }
     }

@@ -9,10 +9,16 @@ SCAN_CHAINS ?= $(BUILD)/scan/scan_chains.tsv
 SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 CHECKS_BUILD ?= $(BUILD)/checks/$(LAYOUT_STAGE)
 LAYOUT_NETLIST ?= $(CHECKS_BUILD)/$(DESIGN).v
-CHECK_THREADS ?= 3
-OPENROAD ?= openroad
-STA_RUN = DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) THREADS=$(CHECK_THREADS) \
-          $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit
+
+# The timing checks run in the session that STA_CMD starts. The slew check starts one more
+# for each mode and corner, from the command it finds in TIMING_CMD.
+STA_RUN = DEF_FILE=$(LAYOUT_DEF) SPEF_FILE=$(LAYOUT_SPEF) THREADS=$(STA_THREADS) \
+          TIMING_CMD='$(STA_CMD)' $(STA_CMD)
+
+# Stop with a plain message when no timing command is set, because the shell would otherwise
+# try to run the script itself and fail with a permission error.
+timing_command_given = @test -n '$(strip $(STA_CMD))' \
+  || { echo "$@: FAIL STA_CMD names no timing command"; exit 1; }
 
 # The kit has cell models under RVT names alone, so each file is copied under the LVT and SLVT
 # names that the netlists use. Its primitives are guarded, so the second copy skips them.
@@ -35,9 +41,11 @@ check_utilization:
 	$(PYTHON) scripts/check_utilization.py $(LAYOUT_DEF) $(FLOORPLAN_DEF)
 
 check_accumulator_slack:
+	$(timing_command_given)
 	$(STA_RUN) scripts/check_accumulator_slack.tcl
 
 check_clock_slew:
+	$(timing_command_given)
 	$(STA_RUN) scripts/check_clock_slew.tcl
 
 # Write the netlist of the layout afresh on every run. The checks take the layout as it stands,
@@ -45,8 +53,9 @@ check_clock_slew:
 layout_netlist:
 	@mkdir -p $(dir $(LAYOUT_NETLIST))
 	@test -f $(LAYOUT_DEF) || { echo "no layout $(LAYOUT_DEF)"; exit 1; }
+	$(timing_command_given)
 	printf '%s\n' 'source flow/settings.tcl' 'read_views' 'read_def $(LAYOUT_DEF)' 'write_verilog $(LAYOUT_NETLIST).new' \
-	  | THREADS=$(CHECK_THREADS) $(OPENROAD) -no_init -exit /dev/stdin > $(LAYOUT_NETLIST).log 2>&1 \
+	  | THREADS=$(STA_THREADS) $(STA_CMD) /dev/stdin > $(LAYOUT_NETLIST).log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_NETLIST).log; exit 1; }
 	mv $(LAYOUT_NETLIST).new $(LAYOUT_NETLIST)
 
