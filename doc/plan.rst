@@ -496,9 +496,11 @@ Macros sit flush with the north or south core edge, each turned so that its
 pin edge faces the logic it serves, with a channel for pin escape and hold
 buffers and a placement blockage at its mouth. Signals use M1 to M7, with one
 M7 track in three left free for the chip's sample distribution bus. M8 and
-M9 carry only power. The grid has M1 and M2 rails, M5 and M6 straps and an
-M8 and M9 mesh whose M9 straps are the block's power pins, sized from a
-power estimate of the placed design on the workload. The clock tree is
+M9 carry only power. The grid has M1 and M2 rails, M5, M6 and M7 straps and
+an M8 and M9 mesh whose M9 straps are the block's power pins, fed from the
+chip's bumps as the integration notes place an instance. The rows beside
+each macro get an M5 strap pair of their own, because the core straps stop at
+the macro's halo. The clock tree is
 built for at most 60 ps of slew at the clock pins at the typical corner,
 with the macros' clock pins on the register tree.
 
@@ -527,6 +529,24 @@ add in a cycle. In synthesis with ideal clocks it arrives at 759 ps with
 
 Full scan uses 16 chains of at most 1,500 flip-flops, stitched by location
 after global placement, with ``scan_en`` buffered as a tree.
+
+The block's size is the estimate of about 85,000 standard cells, which the
+build meets with 82,462 logic cells (buffers and ties aside). The ``cells``
+figure of the limits, 170,000, is a ceiling at twice the estimate rather
+than a size, because synthesis settings alone move the count by half, and
+the sign-off size check allows 1.5 times it.
+
+Hold is repaired to a margin of 10 ps at every corner. Flat timing of a chip
+that holds the block has read hold 4 to 6 ps worse inside a block than the
+block timed alone, and the flow's figures agree with sign-off's to about a
+picosecond, so 10 ps leaves the chip that room and covers the reroute after
+the last repair. The last hold repair runs with the fast corner alone,
+because port budgets chosen with both corners loaded can sit several
+picoseconds off the fast corner's (run r12).
+
+The SLVT share counts the standard cells of the final layout with an SLVT
+master, against all of its standard cells (buffers, hold and clock-tree cells
+included, taps and fillers aside).
 
 RTL freeze
 ----------
