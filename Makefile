@@ -12,6 +12,7 @@ include tests/unit/cov.mk
 include tests/unit/solver.mk
 include tb/tb.mk
 include scripts/checks.mk
+include tests/mutants/mutants.mk
 
 .PHONY: all model model-test generated check-generated unit bench mutants lanes-regression \
         early check-layout layout-checks ci signoff
@@ -66,7 +67,7 @@ layout-checks: final
 	  --out $(REPORTS)/layout -j $(SIGNOFF_JOBS)
 	$(MAKE) check_equiv
 
-ci: model-test check-generated bench mutants lanes-regression place early check-layout layout-checks
+ci: model-test check-generated bench mutants mutant-proofs lanes-regression place early check-layout layout-checks
 
 # every level from a clean checkout to GDS, the whole sign-off run and the project's own checks
 signoff: handoff
