@@ -154,8 +154,11 @@ assertions in, at ``LANES = 2`` (sign-off bench check) and at ``LANES = 1``
 and 3 (``make lanes-regression``: intervals 256 and 86, latencies 558 and
 396 cycles). The scheduling script gives a program of 226 cycles at
 ``T = 10``. The power estimate of DR-9 is in run record r03 (vectorless, 84 to
-107 mW, the logic over the 32 mW at which the plan's grid holds). The ``ir``
-check has not run yet, so DR-9 is open.
+107 mW, the logic over the 32 mW at which the plan's grid holds). The grid
+was then rebuilt as an M8 and M9 mesh fed from one bump map for both rails,
+with M5 straps beside the macros, and the sign-off ``ir`` check of run r13
+(commit 681f40a) read 1.75% (VDD) and 1.73% (VSS) at 117 mW on the workload,
+so DR-9 is closed.
 
 One proposal was not taken. Reusing the subtracted products from a buffer
 would cut the covariance to 228 products, but it adds a second term to the

@@ -82,6 +82,24 @@ The records below the table give the cause and the fix of each.
      - 0
      - 0 router, 0 deck
      - not recorded
+   * - r12 bump map, side straps, memory clock buffers, fast-corner hold
+     - 681f40a (trial t1 before it)
+     - GDS, ir, drc, slack, clocks
+     - +15.4 (flow), +21.1 (trial)
+     - 0
+     - +11.8 (flow), +7.2 (trial)
+     - 0
+     - 0 router, 0 deck
+     - 15,110
+   * - r13 whole sign-off run with the record
+     - 681f40a
+     - GDS, whole sign-off
+     - +23.9 (SS)
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 15,110
 
 Records
 -------
@@ -97,3 +115,6 @@ Records
 - r09_grid_m7_straps.rst: one M7 strap a net, and IR drop from 105% to 8.3%.
 - r10_checks_final.rst: the project's own checks on the final layout.
 - r11_grid_mesh.rst: M8 straps under the bump rows, drop 2.06% (VDD) and 3.59% (VSS).
+- r12_grid_clock_hold.rst: one bump map for both rails, M5 pairs beside the
+  macros, BUFx12f memory clock buffers and hold at the fast corner alone.
+- r13_signoff_whole.rst: the whole sign-off run with the record, SIGNOFF PASS.
