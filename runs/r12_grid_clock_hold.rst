@@ -50,11 +50,25 @@ repair (``PDN-0179 Unable to repair all channels``), and M8 straps wider than
 2 um are refused (``PDN-0107``). M7 straps every 15 tracks were taken, which
 leaves the reserved tracks free and costs M7 little (7.5% used in r11).
 
+The trial's sign-off lines::
+
+  ir     pass drop/VDD: 1.7517 % (at most 2.5), 12.3 mV at u_input.u_fifo.u_upper (24.312, 16.08)
+  ir     pass drop/VSS: 1.7307 % (at most 2.5), 12.1 mV at u_input.u_fifo.u_lower (6.34, 16.08)
+  drc    PASS 3 of 3 items passed (76,283 markers in 13 rules that stock blocks break too, not judged)
+
 Clock-tree slew
 ---------------
 
 A two-port memory's two clock pins load its buffer with 50 fF, which gave
-72 to 73 ps at the BUFx6f outputs at TT. The buffers are now BUFx12f.
+72 to 73 ps at the BUFx6f outputs at TT. The buffers are now BUFx12f::
+
+  before  check_clock_slew: func TT: 6 of 19855 clock pins over 60 ps, worst 73.2 ps
+  after   check_clock_slew: func TT: 20433 clock pins, worst 46.7 ps at clkbuf_1_0_0_clk/A
+  after   check_clock_slew: func SS: 20433 clock pins, worst 62.4 ps at clkbuf_macro_u_input_u_fifo_u_lower/Y
+
+The memories' clock pins now arrive 26 to 38 ps before the mean register
+arrival at SS (the lead aimed at is 25 ps) and 14 to 19 ps before it at FF,
+and the registers on port paths lie within 19.7 ps of the mean at SS.
 
 Hold at FF
 ----------
