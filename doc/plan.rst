@@ -508,12 +508,12 @@ Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
 The core area follows from the synthesized netlist. After scan the standard
-cells take 13,685 um2 and the ten macros 3,718 um2, so 63% utilization needs
-a core of (13,685 + 3,718) / 0.63 = 27,624 um2. At 1.6:1 that is 210.2 x
-131.4 um. The flow rounds the height to whole groups of eight rows so that the
-north-edge macros' pins stay on the M4 tracks, which gives a core of 213.408 x
-131.760 um (28,119 um2, 62.0% at the floorplan) inside a die of 217.728 x
-136.080 um.
+cells take 13,690 um2 and the ten macros 3,719 um2, so 63% utilization needs
+a core of (13,690 + 3,719) / 0.63 = 27,633 um2. The die keeps a margin of
+2.16 um around the core and is 1.6 times as wide as it is high, and the flow
+rounds the core height to whole groups of eight rows so that the north-edge
+macros' pins stay on the M4 tracks. That gives a core of 209.952 x 129.600 um
+(27,210 um2, 64.0% at the floorplan) inside a die of 214.272 x 133.920 um.
 
 Of the 892.8 ps period, the setup uncertainty takes 27 ps and the 5% late
 derate about 40 ps of a full stage. After about 60 ps of clock-to-output and
