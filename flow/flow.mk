@@ -55,11 +55,13 @@ $(patsubst %,$(BUILD)/%.inputs,$(STAGES)): $(BUILD)/%.inputs: FORCE $$($$*_input
 	@sha256sum $($*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed, rebuilding"; fi
 
-# picture of the placed design
-image: $(BUILD)/place/$(DESIGN).png
-$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb scripts/layout_image.tcl
-	DEF_FILE=$(BUILD)/place/$(DESIGN).def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit scripts/layout_image.tcl
+# pictures of the placed and the final layout, reduced to a small palette for the documents
+image: $(BUILD)/place/$(DESIGN).png $(BUILD)/final/$(DESIGN).png
+$(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb scripts/layout_image.tcl
+	DEF_FILE=$(BUILD)/$*/$(DESIGN).def IMAGE_FILE=$@.full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit scripts/layout_image.tcl
+	convert $@.full.png -colors 64 -strip $@
+	rm $@.full.png
 
 # floorplan targets, held against the placed design and its scan chains
 check_floorplan: $(BUILD)/place/$(DESIGN).odb

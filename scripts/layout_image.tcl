@@ -5,7 +5,7 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set platform $flow_home/platforms/asap7
 set def_file $::env(DEF_FILE)
 set image_file $::env(IMAGE_FILE)
-set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1000}]
 
 # read the kit's views and the layout
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -15,18 +15,79 @@ foreach macro {fakeregfile_64x64 fakeram_256x64 fakeram7_128x64 fakeregfile_128x
   read_lef $platform/lef/$macro.lef
 }
 read_def $def_file
-
-# Hide M6 and above, so that cells, macros, channels and pins show. save_image takes only one
-# display option, so its inner command gets the whole map.
-set hidden [gui::DisplayControlMap]
-foreach layer {M6 V6 M7 V7 M8 V8 M9} {
-  $hidden set Layers/$layer 0
-}
-set die [[ord::get_db_block] getDieArea]
+set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set frame 4.0
+set die [$block getDieArea]
+
+# Hide every metal and via layer, so that the grid and the wires leave cells, macros and channels
+# in view. save_image takes only one display option, so its inner command gets the whole map.
+set display [gui::DisplayControlMap]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    $display set Layers/[$layer getName] 0
+  }
+}
+$display set "Instances/Physical/Fill cell" 0
+$display set Instances/Physical/Welltap 0
+
+# Colour each unit's registers and macros, which keep their hierarchical names, and label the unit
+# at their centre. The names hold escaped brackets, which the patterns match with '?'.
+set units {
+  u_input*                input
+  u_convert*              convert
+  u_cov*                  covariance
+  u_slide*                "sliding sum"
+  u_regfile*              "register file"
+  {g_lane??0??.u_solver*} "solver, lane 0"
+  {g_lane??1??.u_solver*} "solver, lane 1"
+  u_output*               output
+}
+set group 0
+foreach {pattern label} $units {
+  set count [select -type Inst -name $pattern -highlight $group]
+  set x 0
+  set y 0
+  set cells 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr cells
+  }
+  if {$cells == 0} {
+    error "layout_image: no cell of the unit $label matches $pattern"
+  }
+  gui::add_label [expr {$x / $cells / $dbu}] [expr {$y / $cells / $dbu}] $label
+  puts "layout_image: $label in colour $group, $count instances"
+  incr group
+}
+
+# Mark the span of the pins on each edge beside the die.
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach side {west east} {
+  set low ""
+  set high ""
+  set pins 0
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {([$box xMax] < $middle) != ($side eq "west")} continue
+      set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+      set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+      incr pins
+    }
+  }
+  if {$pins == 0} continue
+  set x [expr {$side eq "west" ? [$die xMin] / double($dbu) - 1.5 : [$die xMax] / double($dbu) + 1.5}]
+  gui::add_ruler $x [expr {$low / double($dbu)}] $x [expr {$high / double($dbu)}] "$pins $side pins"
+  puts "layout_image: $pins pins on the $side edge"
+}
+
+set frame 8.0
 gui::save_image $image_file \
   [expr {[$die xMin] / double($dbu) - $frame}] [expr {[$die yMin] / double($dbu) - $frame}] \
   [expr {[$die xMax] / double($dbu) + $frame}] [expr {[$die yMax] / double($dbu) + $frame}] \
-  $width 0 $hidden
+  $width 0 $display
 puts "layout_image: wrote $image_file"
