@@ -9,46 +9,73 @@ rules are in the interface document, and the function in the specification.
 Views
 -----
 
-``make handoff`` builds the views from the signed-off database:
+``make handoff`` builds the views from the signed-off database into
+``build/helicon_bf/handoff``:
 
-=================  ==================================================
-view               use
-=================  ==================================================
-GDS                the layout, merged with the kit's cells and macros
-LEF                abstract with pins, obstructions and the free M7 tracks
-Liberty            one file a corner (SS, TT, FF), written without the
-                   clock port's driving cell
-netlist            the final Verilog netlist with scan
-SPEF               parasitics a corner, for flat timing at the chip level
-SDC                the block's functional and shift constraints
-=================  ==================================================
+=======================  ====================================================
+file                     content
+=======================  ====================================================
+``helicon_bf.gds``       the layout, merged with the kit's standard cells;
+                         the memories stay as the kit gives them, without
+                         layout (in ``build/helicon_bf/final``)
+``helicon_bf.lef``       abstract with the pins on their edges, the
+                         obstructions and the free M7 tracks
+``helicon_bf_SS.lib``    timing model of each corner (also ``_TT``, ``_FF``),
+                         each written in a session of its own and without the
+                         clock port's driving cell
+``helicon_bf_SS.spef``   parasitics of each corner (also ``_TT``, ``_FF``),
+                         for flat timing
+``helicon_bf.v``         final netlist with scan
+``scan_chains.tsv``      scan chain order with inversions
+``helicon_bf_func.sdc``  constraints of each mode (also ``_shift``), written
+                         out in full so that they source no other file
+=======================  ====================================================
 
-Until the block is signed off, the README says which of these are built and
-from which run.
+The SDC files are the constraints of the block as the timing models were
+written from them, that is without ``set_driving_cell`` on the inputs, and
+with the port budgets referred to the register clock pin nearest the mean
+clock arrival at TT. Your own drivers replace the block's assumption of a
+``BUFx2`` when you time the instance in place.
+
+Two checks of the views run in ``make checks``. The first reads the LEF as a
+router would and finds every M7 track of the chip's one-in-three pattern free
+of pins and obstructions over the whole block. The second times the port
+paths through each corner's Liberty model and compares them with the block's
+own timing of the same paths at that corner, with the same SPEF. The sign-off
+record says which run built the views that these checks passed on.
 
 Placement
 ---------
 
-The outline is a rectangle of 1.6:1 with its long side east-west. The input
-stream, configuration, clock, reset and scan pins are on the west edge and the
-output stream on the east edge, so you should place each instance with its
-west edge toward the focusing unit and its east edge toward the line memory.
-Mirrored copies are allowed about the vertical axis only if the pin edges
-still face their neighbours.
+The die is 214.272 x 133.920 um, and the block's origin is its lower-left
+corner. The input stream, configuration, clock, reset and scan pins are on
+the west edge (M4), and the output stream on the east edge (M4). Place each
+instance with its west edge toward the focusing unit and its east edge toward
+the line memory.
 
-Signals use M1 to M7. One M7 track in three is left free over the whole block
-for the chip's sample distribution bus, and the LEF shows those tracks free.
-M8 and M9 carry the block's power. Its supply pins are the M9 straps, which
-the chip's bumps feed as the power section below says.
+Only two orientations keep the input edge west and the output edge east:
 
-Clock and reset
----------------
+===========  =================================================================
+orientation  use
+===========  =================================================================
+R0 (N)       as built
+MX (FS)      mirrored about the horizontal axis, for a row of instances that
+             alternates north and south
+===========  =================================================================
 
-``clk`` is the only clock, at 892.8 ps. The port budgets count from the mean
-clock arrival at the block's registers: 360 ps of external delay on the input
-stream and 450 ps on the output stream. ``rst_n`` is asynchronous and is
-synchronized inside, so you may drive it from any reset tree. It must stay low
-for at least 4 clock edges.
+The other orientations, among them MY (FN) and R180 (S), move the pin edges
+and must not be used.
+
+Signals use M1 to M7. M8 and M9 carry only the block's power, and its supply
+pins are the M9 straps. The block's M7 tracks are vertical at x = 0.016 +
+0.064k um from its origin, and every third one, x = 0.016 + 0.192j um
+(j = 0 to 1,115), is left free over the whole height for the chip's sample
+distribution bus. Place the instance so that these 1,116 tracks fall on the
+bus tracks of the chip's grid, that is at an x where the chip's M7 bus track
+lies 0.016 um east of the origin, modulo 0.192 um. An MX copy keeps every x,
+so its free tracks keep the same phase. A copy mirrored about the vertical
+axis would move them to x = 0.176 + 0.192j um, which is one more reason not
+to use it.
 
 Power
 -----
@@ -56,32 +83,89 @@ Power
 The block takes its supplies from the chip's bump array through its M9
 straps, so each instance must be placed on that array. Each rail's bumps lie
 on a 40 um square grid, and the block needs them at these positions from its
-origin, the lower-left corner of the die:
+origin:
 
-=======  ================================  ===============================
-rail     bump positions (um)               bumps on the block
-=======  ================================  ===============================
-VDD      x = 8.16 + 40i, y = 28.0 + 40j    18 (6 columns, 3 rows)
-VSS      x = 23.16 + 40i, y = 8.0 + 40j    20 (5 columns, 4 rows)
-=======  ================================  ===============================
+===========  =======  ================================  ===========================
+orientation  rail     bump positions (um)               bumps on the block
+===========  =======  ================================  ===========================
+R0           VDD      x = 8.16 + 40i, y = 28.0 + 40j    18 (6 columns, 3 rows)
+R0           VSS      x = 23.16 + 40i, y = 8.0 + 40j    20 (5 columns, 4 rows)
+MX           VDD      x = 8.16 + 40i, y = 25.92 + 40j   18 (6 columns, 3 rows)
+MX           VSS      x = 23.16 + 40i, y = 5.92 + 40j   20 (5 columns, 4 rows)
+===========  =======  ================================  ===========================
 
 Every bump of either grid that falls on the block feeds it. The positions
 are crossings of the rail's M8 and M9 straps, and of the grid offsets that
 meet such crossings they give the shortest reach (35 um) from any point of
-the core to a bump of each rail. A copy mirrored about the vertical axis
-needs its VDD bumps at x = 206.112 - 40i and its VSS bumps at
-x = 191.112 - 40i from the same origin.
+the core to a bump of each rail. An MX copy keeps the M9 straps where they
+are and mirrors the M8 straps, so only the rows of bumps move, to
+y = 133.92 - 28.0 - 40j and y = 133.92 - 8.0 - 40j.
 
 The IR-drop limit of 2.5% per rail is the block's own share, with the macros
 counted at 2.0 mW (single-port) and 3.0 mW (two-port). The chip's grid drop
 comes on top of it.
 
+Clock and reset
+---------------
+
+``clk`` is the only clock, at 892.8 ps (1.12 GHz). The block's clock tree
+gives its registers these mean arrivals after the ``clk`` pin, which is the
+latency that your tree should allow for at the pin:
+
+======  ===================
+corner  mean clock arrival
+======  ===================
+SS      254.0 ps
+TT      186.8 ps
+FF      149.3 ps
+======  ===================
+
+The port budgets count from that mean arrival. An input of the input stream
+must arrive no later than 360 ps after the clock edge at the block's
+registers, and one of the output stream (``out_ready``) no later than
+450 ps. The outputs leave 360 ps (``in_ready``) and 450 ps (``out_valid``,
+``out_data``) of the period to the chip's path to its capturing register. No
+input may change before the clock edge at the block's registers (minimum
+input delay 0). The registers at the ports are clocked within 20 ps of the
+mean arrival.
+
+Hold inside the block is repaired to a margin of 10 ps at every corner,
+because flat timing of a chip has read hold inside a block 4 to 6 ps worse
+than the block timed alone. Time the instance flat, with its netlist and the
+SPEF of each corner, one corner a session, before you rely on the Liberty
+models for hold.
+
+``rst_n`` is asynchronous and is synchronized inside, so you may drive it from
+any reset tree. It must stay low for at least 4 rising edges of ``clk``. Its
+wire inside the block is bounded to one clock period.
+
 Test
 ----
 
-The block has full scan with 16 chains of at most 1,500 flip-flops between
-``scan_in[c]`` and ``scan_out[c]``, shifted at up to 200 MHz with ``scan_en``
-high. ASAP7 scan flip-flops invert, so a chain's output is the complement of
-its input for an odd number of inverting stages. The chain order and
-inversions are written with the netlist. Memories are held disabled during
-shift and are not tested by scan.
+The block has full scan with 16 chains between ``scan_in[c]`` and
+``scan_out[c]``, each of at most 1,500 flip-flops (1,109 to 1,112 in this
+layout), shifted at up to 200 MHz with ``scan_en`` high. While ``scan_en`` is
+high every clock gate is open and every memory is held disabled. The ten
+memories and the paths through them are not tested by scan. In functional
+mode ``scan_en`` must be 0.
+
+``scan_chains.tsv`` lists each chain from ``scan_in`` to ``scan_out``, one row
+for each flip-flop and a last row for the port:
+
+==============  =============================================================
+column          meaning
+==============  =============================================================
+``chain``       chain number ``c``
+``position``    place in the chain, 0 next to ``scan_in[c]``
+``instance``    the flip-flop's instance name in the netlist
+``cell``        its cell (``SDFHx1``, or ``port`` for ``scan_out[c]``)
+``inversions``  the number of inverting stages between ``scan_in[c]`` and
+                the flip-flop's scan input
+==============  =============================================================
+
+The scan flip-flops have only an inverted output, so each one inverts the
+chain. To load a value ``v`` into the flip-flop at position ``p``, shift in
+``v`` when its inversions are even and its complement when they are odd; the
+bit shifted in first ends in the last position. A captured value in position
+``p`` of a chain of ``L`` flip-flops reaches ``scan_out[c]`` through ``L - p``
+inverting stages, so read it complemented when ``L - p`` is odd.
