@@ -15,7 +15,7 @@ include scripts/checks.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all model model-test generated check-generated unit bench mutants lanes-regression \
-        early check-layout layout-checks ci signoff
+        early check-layout layout-checks ci signoff release record
 
 all: handoff
 
@@ -69,9 +69,26 @@ layout-checks: final
 
 ci: model-test check-generated bench mutants mutant-proofs lanes-regression place early check-layout layout-checks
 
-# every level from a clean checkout to GDS, the whole sign-off run and the project's own checks
+# every level from a clean checkout to GDS, the whole sign-off run and the project's own checks,
+# each with its output kept for the sign-off record
 signoff: handoff
+	@mkdir -p $(REPORTS)
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(REPORTS)/signoff -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out $(REPORTS)/signoff -j $(SIGNOFF_JOBS) 2>&1 | tee $(REPORTS)/signoff.log || status=1; \
+	checks=0; \
+	$(MAKE) -k checks 2>&1 | tee $(REPORTS)/checks.log || checks=1; \
+	echo "checks: make ended with status $$checks" | tee -a $(REPORTS)/checks.log; \
+	[ $$checks = 0 ] || status=1; \
 	exit $$status
+
+# release run on the same build, after make signoff
+release:
+	$(SIGNOFF) run $(CONFIG) --release --out $(REPORTS)/release -j $(SIGNOFF_JOBS) 2>&1 | tee $(REPORTS)/release.log
+
+# sign-off record of a run, from its report and the checks that followed it
+RECORD_RUN ?= release
+RECORD_NAME ?= $(RECORD_RUN)
+record:
+	$(PYTHON) scripts/signoff_record.py $(REPORTS)/$(RECORD_RUN)/report.json $(REPORTS)/$(RECORD_RUN).log \
+	  $(REPORTS)/checks.log --run $(RECORD_NAME) --commit $$(git rev-parse --short HEAD) \
+	  --output doc/signoff_record.rst
