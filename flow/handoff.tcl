@@ -90,36 +90,4 @@ foreach obstruction [$block getObstructions] {
 puts "handoff: took $removed reservations off $reserved_layer"
 write_abstract_lef -bloat_factor $abstract_bloat $out/$design.lef
 
-# check that the abstract leaves every reserved track free
-set tracks [[$block findTrackGrid $layer] getGridX]
-set dbu [$tech getDbUnitsPerMicron]
-set half [expr {[$layer getWidth] / 2}]
-set file [open $out/$design.lef]
-set text [read $file]
-close $file
-set blocked 0
-set reserved 0
-foreach section [regexp -all -inline {OBS.*?END} $text] {
-  set current ""
-  foreach line [split $section \n] {
-    if {[regexp {LAYER\s+(\S+)} $line -> current]} continue
-    if {$current ne $reserved_layer} continue
-    if {[regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1]} {
-      for {set index 0} {$index < [llength $tracks]} {incr index $reserved_every} {
-        set track [lindex $tracks $index]
-        if {$track + $half > round($x0 * $dbu) && $track - $half < round($x1 * $dbu)} {
-          incr blocked
-          break
-        }
-      }
-    }
-  }
-}
-for {set index 0} {$index < [llength $tracks]} {incr index $reserved_every} {
-  incr reserved
-}
-puts "handoff: $reserved reserved $reserved_layer tracks, $blocked obstructions in the abstract cover one"
-if {$blocked} {
-  error "handoff: the abstract covers reserved $reserved_layer tracks"
-}
 puts "handoff: wrote $out/$design.lef, $out/$design.v and $out/${design}_func.sdc"

@@ -9,6 +9,7 @@ SCAN_CHAINS ?= $(BUILD)/scan/scan_chains.tsv
 SYNTH_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 CHECKS_BUILD ?= $(BUILD)/checks/$(LAYOUT_STAGE)
 LAYOUT_NETLIST ?= $(CHECKS_BUILD)/$(DESIGN).v
+HANDOFF ?= $(BUILD)/handoff
 
 # The timing checks run in the session that STA_CMD starts. The slew check starts one more
 # for each mode and corner, from the command it finds in TIMING_CMD.
@@ -29,10 +30,10 @@ KIT_MODELS = asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 CELL_MODELS = $(CHECKS_BUILD)/cells/cells.f
 
 .PHONY: checks check_vt_share check_utilization check_accumulator_slack check_clock_slew \
-        check_scan_shift check_reset check_equiv layout_netlist
+        check_scan_shift check_reset check_equiv layout_netlist check_lef_tracks check_liberty_ports
 
 checks: check_vt_share check_utilization check_accumulator_slack check_clock_slew \
-        check_scan_shift check_reset check_equiv
+        check_scan_shift check_reset check_equiv check_lef_tracks check_liberty_ports
 
 check_vt_share:
 	$(PYTHON) scripts/check_vt_share.py $(LAYOUT_DEF)
@@ -87,3 +88,22 @@ EQUIV_HINTS ?= $(wildcard $(BUILD)/synth/stages)
 
 check_equiv: layout_netlist
 	$(EQUIV_CMD) $(LAYOUT_NETLIST) $(CHECKS_BUILD)/equiv $(if $(EQUIV_HINTS),--hints $(EQUIV_HINTS))
+
+# The chip runs its sample distribution bus on every third M7 track over the block, from the
+# first track of the block's own grid.
+RESERVED_LAYER ?= M7
+RESERVED_OFFSET ?= 0.016
+RESERVED_EVERY ?= 3
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+check_lef_tracks:
+	$(PYTHON) scripts/check_lef_tracks.py $(HANDOFF)/$(DESIGN).lef --tech $(TECH_LEF) \
+	  --layer $(RESERVED_LAYER) --offset $(RESERVED_OFFSET) --every $(RESERVED_EVERY) --macro $(DESIGN)
+
+# Each corner's model against the block, in sessions of one corner each.
+LIBERTY_CORNERS ?= SS TT FF
+
+check_liberty_ports:
+	$(timing_command_given)
+	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(CHECKS_BUILD)/liberty_ports LIBERTY_CORNERS='$(LIBERTY_CORNERS)' \
+	  THREADS=$(STA_THREADS) TIMING_CMD='$(STA_CMD)' $(STA_CMD) scripts/check_liberty_ports.tcl

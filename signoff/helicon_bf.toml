@@ -69,3 +69,19 @@ reason = "rst_n is asynchronous to the block and enters only the reset synchroni
 [power]
 sources.VDD = [["M9", 8.16, 28.0], ["M9", 8.16, 68.0], ["M9", 8.16, 108.0], ["M9", 48.16, 28.0], ["M9", 48.16, 68.0], ["M9", 48.16, 108.0], ["M9", 88.16, 28.0], ["M9", 88.16, 68.0], ["M9", 88.16, 108.0], ["M9", 128.16, 28.0], ["M9", 128.16, 68.0], ["M9", 128.16, 108.0], ["M9", 168.16, 28.0], ["M9", 168.16, 68.0], ["M9", 168.16, 108.0], ["M9", 208.16, 28.0], ["M9", 208.16, 68.0], ["M9", 208.16, 108.0]]
 sources.VSS = [["M9", 23.16, 8.0], ["M9", 23.16, 48.0], ["M9", 23.16, 88.0], ["M9", 23.16, 128.0], ["M9", 63.16, 8.0], ["M9", 63.16, 48.0], ["M9", 63.16, 88.0], ["M9", 63.16, 128.0], ["M9", 103.16, 8.0], ["M9", 103.16, 48.0], ["M9", 103.16, 88.0], ["M9", 103.16, 128.0], ["M9", 143.16, 8.0], ["M9", 143.16, 48.0], ["M9", 143.16, 88.0], ["M9", 143.16, 128.0], ["M9", 183.16, 8.0], ["M9", 183.16, 48.0], ["M9", 183.16, 88.0], ["M9", 183.16, 128.0]]
+
+# Hand-off views, each damaged in the copy's build
+[[fault]]
+name = "covered_reserved_track"
+build = "python3 tests/faults/cover_reserved_track.py"
+command = "make check_lef_tracks"
+says = "reserved M7 tracks are covered"
+needs = ["build/helicon_bf/handoff/helicon_bf.lef"]
+
+[[fault]]
+name = "slow_model_as_fast"
+build = "python3 tests/faults/swap_corner_liberty.py"
+command = "make check_liberty_ports LIBERTY_CORNERS=FF"
+says = "port slacks differ by more than"
+needs = ["build/helicon_bf/handoff/helicon_bf.lef", "build/helicon_bf/handoff/helicon_bf.v",
+         "build/helicon_bf/handoff/helicon_bf_FF.spef"]
