@@ -13,7 +13,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Give the offset from the core edge of the first strap on the reserved layer that lies on a
-# track the chip leaves to the block, one past a reserved track.
+# track the chip leaves to the block, one past a reserved track. The stripe offset places the
+# strap's centre, so the strap sits on that track and keeps the layer's spacing to the reserved
+# tracks on either side.
 proc free_track_offset {} {
   global block tech dbu reserved_layer reserved_every
   set layer [$tech findLayer $reserved_layer]
@@ -24,7 +26,7 @@ proc free_track_offset {} {
   while {[lindex $tracks $index] - $half < $core_x0} {
     incr index $reserved_every
   }
-  return [expr {([lindex $tracks $index] - $half - $core_x0) / double($dbu)}]
+  return [expr {([lindex $tracks $index] - $core_x0) / double($dbu)}]
 }
 
 # Add straps with settings given as a dictionary of option names and values.

@@ -13,6 +13,9 @@ LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad")
 TOP_SIGNAL_LAYER = "M7"
 RESERVED_LAYER = "M7"
 RESERVED_EVERY = 3
+# half the M7 width and its spacing, in nm: the least distance from a reserved track's centre to
+# the edge of a supply strap
+RESERVED_CLEARANCE = 48
 TARGET_UTILIZATION = 63.0
 UTILIZATION_TOLERANCE = 2.0
 CHAINS = 16
@@ -310,11 +313,11 @@ def check_reservation(report, design):
             continue
         for index in wanted:
             track = start + index * step
-            if abs(track - x0) < width:
+            if abs(track - x0) < width / 2 + RESERVED_CLEARANCE:
                 clashes += 1
                 break
     report.check(f"{RESERVED_LAYER} supply off reserved tracks", clashes == 0,
-                 f"{clashes} supply straps on reserved tracks")
+                 f"{clashes} supply straps on or closer than the spacing to reserved tracks")
 
 
 def check_layers(report, design):
