@@ -70,7 +70,8 @@ Signals use M1 to M7. M8 and M9 carry only the block's power, and its supply
 pins are the M9 straps. The block's M7 tracks are vertical at x = 0.016 +
 0.064k um from its origin, and every third one, x = 0.016 + 0.192j um
 (j = 0 to 1,115), is left free over the whole height for the chip's sample
-distribution bus. Place the instance so that these 1,116 tracks fall on the
+distribution bus. Every M7 power strap of the block sits on a track between
+them, so a bus wire on a free track keeps the M7 spacing. Place the instance so that these 1,116 tracks fall on the
 bus tracks of the chip's grid, that is at an x where the chip's M7 bus track
 lies 0.016 um east of the origin, modulo 0.192 um. An MX copy keeps every x,
 so its free tracks keep the same phase. A copy mirrored about the vertical
@@ -137,7 +138,9 @@ models for hold.
 
 ``rst_n`` is asynchronous and is synchronized inside, so you may drive it from
 any reset tree. It must stay low for at least 4 rising edges of ``clk``. Its
-wire inside the block is bounded to one clock period.
+wire inside the block is bounded to one clock period. The Liberty models time
+``rst_n`` against ``clk`` like any other input, with the clock latency in the
+arc, which is stricter than that bound; the chip needs no timed path to it.
 
 Test
 ----

@@ -497,12 +497,14 @@ pin edge faces the logic it serves, with a channel for pin escape and hold
 buffers and a placement blockage at its mouth. Signals use M1 to M7, with one
 M7 track in three left free for the chip's sample distribution bus. M8 and
 M9 carry only power. The grid has M1 and M2 rails, M5, M6 and M7 straps and
-an M8 and M9 mesh whose M9 straps are the block's power pins, fed from the
-chip's bumps as the integration notes place an instance. The rows beside
+an M8 and M9 mesh. Each M7 strap is one track wide and sits on a track that
+the chip leaves to the block, so that a bus wire on the next reserved track
+keeps the M7 spacing. The M9 straps are the block's power pins, fed from
+the chip's bumps as the integration notes place an instance. The rows beside
 each macro get an M5 strap pair of their own, because the core straps stop at
-the macro's halo. The clock tree is
-built for at most 60 ps of slew at the clock pins at the typical corner,
-with the macros' clock pins on the register tree.
+the macro's halo. The clock tree is built for at most 60 ps of slew at the
+clock pins at the typical corner, with the macros' clock pins on the register
+tree.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
