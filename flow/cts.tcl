@@ -28,6 +28,47 @@ clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
+# Size each buffer of the tree one step up its ladder while a pin that it drives reads more than
+# the sizing slew at the slow corner, and repeat until none does. The tree builder holds its slew
+# limit only roughly, and the buffers that feed the macro buffers gain a wire after it.
+proc size_tree_buffers {stage} {
+  global db block clock_sizing_slew clock_buffer_ladder
+  set swaps 0
+  set rounds 0
+  set changed 0
+  for {set round 1} {$round <= 8} {incr round} {
+    set rounds $round
+    estimate_parasitics -placement
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver ""
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        set pin [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || $worst <= $clock_sizing_slew} continue
+      set master [[$driver getMaster] getName]
+      if {![regexp {^(BUFx[0-9]+f?)(_.*)$} $master -> size suffix]} continue
+      set step [lsearch -exact $clock_buffer_ladder $size]
+      if {$step < 0 || $step == [llength $clock_buffer_ladder] - 1} continue
+      set larger [$db findMaster [lindex $clock_buffer_ladder [expr {$step + 1}]]$suffix]
+      if {$larger eq "NULL"} continue
+      $driver swapMaster $larger
+      incr changed
+    }
+    incr swaps $changed
+    if {!$changed} break
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s, %d clock buffers sized up in %d rounds, %d still sized up in the last" \
+    $stage $swaps $rounds $changed]
+}
+
 # Give the nets of the tree that the clock port reaches through buffers alone, so that no clock
 # gate lies ahead of them.
 proc ungated_tree_nets {} {
@@ -65,6 +106,8 @@ proc net_distance {net x y} {
   return $nearest
 }
 
+size_tree_buffers "register tree"
+
 # Hang each macro on the register tree: a buffer of its own beside its clock pins, fed from the
 # net of the tree that brings the pins closest to the target arrival. The nets in reach are
 # ranked by their driver's arrival, the new buffer and the wire, and the best few are timed.
@@ -73,7 +116,7 @@ set tree_nets {}
 foreach net [lrange [ungated_tree_nets] 1 end] {
   set driver [lindex [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }] 0]
   set pin [get_pins [get_full_name [get_cells [[$driver getInst] getName]]]/[[$driver getMTerm] getName]]
-  lappend tree_nets [list $net [clock_arrival $pin slow]]
+  lappend tree_nets [list $net [clock_arrival $pin slow] $driver]
 }
 puts [format "cts: %d nets on the ungated tree, macro clock target %.1f ps at the slow corner" \
   [llength $tree_nets] $target]
@@ -93,9 +136,11 @@ dict for {macro pins} $macro_pins {
   }
   set ranked {}
   foreach entry $tree_nets {
-    lassign $entry feed_net driver_arrival
+    lassign $entry feed_net driver_arrival feed_driver
     set distance [expr {[net_distance $feed_net $pin_x $pin_y] / double($dbu)}]
     if {$distance > $macro_clock_reach} continue
+    lassign [$feed_driver getAvgXY] ok driver_x driver_y
+    if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $macro_clock_reach * $dbu} continue
     set guess [expr {$driver_arrival + $macro_buffer_delay + $macro_wire_delay * $distance}]
     lappend ranked [list [expr {abs($guess - $target)}] $feed_net]
   }
@@ -118,6 +163,7 @@ dict for {macro pins} $macro_pins {
   puts [format "cts: %s (%s) on %s, %+.1f ps from the target" [$macro getName] [join $pins " "] \
     [[lindex $best 1] getName] [lindex $best 0]]
 }
+size_tree_buffers "macro buffers hung"
 global_connect
 detailed_placement
 

@@ -106,12 +106,19 @@ set routing_adjustment 0.25
 set clock_max_slew 60
 set clock_max_skew 30
 set clock_wire_layer M5
+# Size the tree's buffers up until the placement estimate reads at most this slew at the slow
+# corner. The routed tree read up to 20 ps above the estimate at its longest nets, and TT reads
+# 1.3 times faster than SS, so 40 ps keeps the routed tree under 60 ps at TT.
+set clock_sizing_slew 40
+set clock_buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 # Each macro gets a buffer of its own on the register tree, hung where its clock pins see the
 # mean register arrival less a lead, because the fakeram inputs ask for 50 ps of hold. A two-port
 # memory's two clock pins load it with 50 fF, which gave 73 ps of slew at TT from a BUFx6f.
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead 25
 set macro_clock_candidates 12
+# A macro's feed net must have its driver within the reach too, because a net hung from a far
+# driver brought 66 ps of slew at TT to the macro buffer over its long wire.
 set macro_clock_reach 40
 set macro_buffer_delay 25
 set macro_wire_delay 1.0
