@@ -95,17 +95,18 @@ def read_checks_log(path):
     except OSError as error:
         fail(f"cannot read {path}: {error}")
     results = []
-    status = None
+    ended = None
     for line in lines:
-        match = re.match(r"([a-z_]+): (pass|FAIL) (.*)", line)
+        match = re.match(r"([a-z_]+): (pass|PASS|FAIL) (.*)", line)
         if match:
-            results.append((match.group(1), match.group(2), match.group(3)))
+            status = "pass" if match.group(2) == "PASS" else match.group(2)
+            results.append((match.group(1), status, match.group(3)))
         match = re.match(r"checks: make ended with status (\d+)", line)
         if match:
-            status = int(match.group(1))
-    if status is None:
+            ended = int(match.group(1))
+    if ended is None:
         fail(f"{path} does not say how the checks ended")
-    return results, status
+    return results, ended
 
 
 def short(text):
