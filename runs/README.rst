@@ -100,6 +100,15 @@ The records below the table give the cause and the fix of each.
      - 0
      - 0 router, 0 deck
      - 15,110
+   * - r14 view checks, M7 strap spacing, clock-tree slew
+     - 6245f8c, then a246c2b
+     - GDS, whole sign-off, checks
+     - +25.5 (SS, sign-off), +14.5 (flow after the fix)
+     - 0
+     - +10.6 (FF, sign-off), +10.1 (flow after the fix)
+     - 0
+     - 0 router, 0 deck
+     - 15,277 (before the fix)
 
 Records
 -------
@@ -118,3 +127,5 @@ Records
 - r12_grid_clock_hold.rst: one bump map for both rails, M5 pairs beside the
   macros, BUFx12f memory clock buffers and hold at the fast corner alone.
 - r13_signoff_whole.rst: the whole sign-off run with the record, SIGNOFF PASS.
+- r14_views_m7_clock.rst: the checks of the hand-off views, M7 straps off the
+  reserved tracks' spacing, and clock buffers sized to a slew target.
