@@ -116,9 +116,9 @@ latency that your tree should allow for at the pin:
 ======  ===================
 corner  mean clock arrival
 ======  ===================
-SS      254.0 ps
-TT      186.8 ps
-FF      149.3 ps
+SS      246.6 ps
+TT      188.8 ps
+FF      155.6 ps
 ======  ===================
 
 The port budgets count from that mean arrival. An input of the input stream
@@ -127,7 +127,7 @@ registers, and one of the output stream (``out_ready``) no later than
 450 ps. The outputs leave 360 ps (``in_ready``) and 450 ps (``out_valid``,
 ``out_data``) of the period to the chip's path to its capturing register. No
 input may change before the clock edge at the block's registers (minimum
-input delay 0). The registers at the ports are clocked within 20 ps of the
+input delay 0). The registers at the ports are clocked within 10 ps of the
 mean arrival.
 
 Hold inside the block is repaired to a margin of 10 ps at every corner,

@@ -109,6 +109,15 @@ The records below the table give the cause and the fix of each.
      - 0
      - 0 router, 0 deck
      - 15,277 (before the fix)
+   * - r15 whole sign-off run on the sized clock tree, with the record
+     - e2d92e0
+     - GDS, whole sign-off, checks
+     - +22.6 (SS)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 15,437
 
 Records
 -------
@@ -129,3 +138,5 @@ Records
 - r13_signoff_whole.rst: the whole sign-off run with the record, SIGNOFF PASS.
 - r14_views_m7_clock.rst: the checks of the hand-off views, M7 straps off the
   reserved tracks' spacing, and clock buffers sized to a slew target.
+- r15_signoff_sized_tree.rst: the whole sign-off run with the record on the
+  sized clock tree, SIGNOFF PASS.
