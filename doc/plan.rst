@@ -504,7 +504,9 @@ the chip's bumps as the integration notes place an instance. The rows beside
 each macro get an M5 strap pair of their own, because the core straps stop at
 the macro's halo. The clock tree is built for at most 60 ps of slew at the
 clock pins at the typical corner, with the macros' clock pins on the register
-tree.
+tree. Its buffers are sized until the placement estimate reads at most 40 ps
+at the slow corner, because routed clock nets read up to 20 ps above that
+estimate, and each macro hangs on a net whose driver is within 40 um.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
