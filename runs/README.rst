@@ -118,6 +118,15 @@ The records below the table give the cause and the fix of each.
      - 0
      - 0 router, 0 deck
      - 15,437
+   * - r16 release 1.0 from a clean checkout
+     - ac6a52b
+     - GDS, views, release sign-off, checks
+     - +22.6 (SS)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 15,437
 
 Records
 -------
@@ -140,3 +149,5 @@ Records
   reserved tracks' spacing, and clock buffers sized to a slew target.
 - r15_signoff_sized_tree.rst: the whole sign-off run with the record on the
   sized clock tree, SIGNOFF PASS.
+- r16_release.rst: release 1.0 from a clean checkout, SIGNOFF PASS with
+  ``--release``.
