@@ -27,7 +27,7 @@ eco_inputs = flow/eco.tcl flow/settings.tcl $(BUILD)/route/$(DESIGN).odb $(SDC_F
 final_inputs = flow/final.tcl flow/settings.tcl $(BUILD)/eco/$(DESIGN).odb $(SDC_FILES)
 gds_inputs = scripts/merge_gds.py $(BUILD)/final/$(DESIGN).def
 timing_inputs = flow/timing.tcl flow/settings.tcl $(BUILD)/final/$(DESIGN).odb $(SDC_FILES)
-handoff_inputs = flow/handoff.tcl flow/settings.tcl $(BUILD)/final/$(DESIGN).odb $(SDC_FILES)
+handoff_inputs = flow/handoff.tcl flow/abstract.tcl flow/settings.tcl $(BUILD)/final/$(DESIGN).odb $(SDC_FILES)
 
 .PHONY: synth floorplan pdn scan place cts route eco final gds timing handoff image check_floorplan FORCE
 synth: $(BUILD)/synth/$(DESIGN).v

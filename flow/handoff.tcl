@@ -76,18 +76,11 @@ write_verilog $out/$design.v
 file copy -force $build/final/scan_chains.tsv $out/scan_chains.tsv
 write_sdc -map_hpins $out/${design}_func.sdc
 
-# The reserved tracks carry obstructions only for the block's own router. Take them out before
-# the abstract is written, so that the chip sees those tracks free.
-set layer [$tech findLayer $reserved_layer]
-set removed 0
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq $layer && [$box getDX] == [$layer getWidth]} {
-    odb::dbObstruction_destroy $obstruction
-    incr removed
-  }
-}
-puts "handoff: took $removed reservations off $reserved_layer"
-write_abstract_lef -bloat_factor $abstract_bloat $out/$design.lef
+# abstract, with the clock port marked and the mirror about the x axis that the integration
+# notes allow
+source flow/abstract.tcl
+set dbu [$block getDbUnitsPerMicron]
+set clock_ports [lmap port [get_property [get_clocks clk] sources] {get_full_name $port}]
+write_block_abstract $out/$design.lef $clock_ports X
 
 puts "handoff: wrote $out/$design.lef, $out/$design.v and $out/${design}_func.sdc"

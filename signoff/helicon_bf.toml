@@ -73,9 +73,23 @@ sources.VSS = [["M9", 23.16, 8.0], ["M9", 23.16, 48.0], ["M9", 23.16, 88.0], ["M
 # Hand-off views, each damaged in the copy's build
 [[fault]]
 name = "covered_reserved_track"
-build = "python3 tests/faults/cover_reserved_track.py"
+build = "python3 tests/faults/damage_abstract.py reserved_track"
 command = "make check_lef_tracks"
 says = "reserved M7 tracks are covered"
+needs = ["build/helicon_bf/handoff/helicon_bf.lef"]
+
+[[fault]]
+name = "implant_in_abstract"
+build = "python3 tests/faults/damage_abstract.py implant_layer"
+command = "make check_lef_tracks"
+says = "layers that an abstract does not carry (LVTN)"
+needs = ["build/helicon_bf/handoff/helicon_bf.lef"]
+
+[[fault]]
+name = "blocked_pin_access"
+build = "python3 tests/faults/damage_abstract.py pin_access"
+command = "make check_lef_tracks"
+says = "1 of 232 pins without free access from the die edge"
 needs = ["build/helicon_bf/handoff/helicon_bf.lef"]
 
 [[fault]]
