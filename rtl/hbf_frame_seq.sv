@@ -49,6 +49,13 @@ module hbf_frame_seq #(
   // apply the start rule
   // The decision is registered, so buffer_open is judged in the cycle before frame_start.
   assign buffer_free = buffer_open[window_lane][window_buffer];
+
+  // check the lane index that the read takes for granted
+  // The lane counter wraps at LAST_LANE, so buffer_open is never read past its last lane.
+  always_ff @(posedge clk)
+    if (!rst)
+      assert (int'(window_lane) < LANES)
+        else $error("window lane %0d outside the %0d lanes", window_lane, LANES);
   assign start       = next_full && frame_cycle == LAST_CYCLE && (!complete || buffer_free);
 
   always_ff @(posedge clk)
