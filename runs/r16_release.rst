@@ -2,8 +2,8 @@ r16: release 1.0 from a clean checkout
 ======================================
 
 Release 1.0 is commit ac6a52b. It was cloned into an empty folder, with
-``build/`` a link to an empty folder under /var/cache, and built as a chip
-team would build it:
+``build/`` a link to an empty build folder, and built as a chip team would
+build it:
 
 =================================  ===========  ==================================
 step                               time         result
@@ -17,13 +17,12 @@ step                               time         result
 
 ``make signoff`` rebuilt synthesis, the layout, the GDS and the hand-off views,
 ran the whole sign-off run and then ``make checks`` on the same build. The
-first release run found no lock folder beside the clone and left the lock
-check not applicable::
+first release run could not reach the locked copy of the limits from the
+clone, so its lock check compared nothing and was not applicable, and the
+run ended in ``SIGNOFF PASS helicon_bf: 29 passed; not applicable: lock,
+frozen, antenna, rebuilt, levels``.
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
-  SIGNOFF PASS helicon_bf: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
-
-The lock folder was then made reachable from the clone, and a second release
+The locked copy was then made reachable from the clone, and a second release
 run on the same build passed the lock check as well::
 
   PASS  lock         2 of 2 items passed, 0 s
