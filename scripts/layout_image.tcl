@@ -29,6 +29,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 $display set "Instances/Physical/Fill cell" 0
 $display set Instances/Physical/Welltap 0
+$display set Misc/Instances/Names 0
 
 # Colour each unit's registers and macros, which keep their hierarchical names, and label the unit
 # at their centre. The names hold escaped brackets, which the patterns match with '?'.
@@ -62,6 +63,29 @@ foreach {pattern label} $units {
   gui::add_label [expr {$x / $cells / $dbu}] [expr {$y / $cells / $dbu}] $label
   puts "layout_image: $label in colour $group, $count instances"
   incr group
+}
+
+# Label each macro by the store that it holds, a word a line, since the instance names are too
+# long to show.
+set stores {
+  fakeregfile_64x64  FIFO
+  fakeram_256x64     ring
+  fakeram7_128x64    "running sum"
+  fakeregfile_128x64 "factor copy"
+}
+set line_height 4.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $stores $master]} continue
+  set box [$inst getBBox]
+  set words [dict get $stores $master]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu + ([llength $words] - 1) * $line_height / 2}]
+  foreach word $words {
+    gui::add_label $x $y $word
+    set y [expr {$y - $line_height}]
+  }
+  puts "layout_image: $words at [$inst getName]"
 }
 
 # Mark the span of the pins on each edge beside the die.
