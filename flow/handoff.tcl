@@ -55,6 +55,23 @@ if {$mode ne "func"} {
 
 # timing model of this corner
 write_timing_model -library_name ${design}_$process -cell_name $design $out/${design}_$process.lib
+
+# Set the model's area to the die's in place of the cells' area, because the chip's area
+# accounting takes the block's footprint from it.
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+set file [open $out/${design}_$process.lib]
+set liberty [read $file]
+close $file
+if {[regexp -all -line {^\s*area\s*:} $liberty] != 1} {
+  error "handoff: $out/${design}_$process.lib holds no single area statement"
+}
+regsub -line {^(\s*area\s*:\s*)[^;]*;} $liberty "\\1$die_area;" liberty
+set file [open $out/${design}_$process.lib w]
+puts -nonewline $file $liberty
+close $file
+puts "handoff: model area $die_area um2, the die's"
 puts "handoff: wrote $out/${design}_$process.lib and $out/${design}_$process.spef"
 if {$process ne "TT"} {
   exit
