@@ -88,8 +88,23 @@ if {$slew > $clock_max_slew} {
   error "handoff: the clock slew of $slew ps at TT passes the limit of $clock_max_slew ps"
 }
 
+# Leave the cells without a Liberty view (fillers and taps) out of the netlist for timing and
+# simulation. The LVS netlist keeps them, with the supply connections.
+set physical_only [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![llength [get_lib_cells -quiet $master]]} {
+    dict incr physical_only $master
+  }
+}
+dict for {master count} $physical_only {
+  puts "handoff: left $count instances of $master out of $design.v"
+}
+
 # netlist and functional constraints
-write_verilog $out/$design.v
+write_verilog -remove_cells [dict keys $physical_only] $out/$design.v
+write_verilog -include_pwr_gnd $out/${design}_lvs.v
+puts "handoff: wrote $out/$design.v and, with every cell and the supplies, $out/${design}_lvs.v"
 file copy -force $build/final/scan_chains.tsv $out/scan_chains.tsv
 write_sdc -map_hpins $out/${design}_func.sdc
 
