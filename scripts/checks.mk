@@ -30,10 +30,11 @@ KIT_MODELS = asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 CELL_MODELS = $(CHECKS_BUILD)/cells/cells.f
 
 .PHONY: checks check_vt_share check_utilization check_accumulator_slack check_clock_slew \
-        check_scan_shift check_reset check_equiv layout_netlist check_lef_tracks check_liberty_ports
+        check_scan_shift check_reset check_equiv layout_netlist check_lef_tracks check_liberty_ports \
+        check_flat_timing
 
 checks: check_vt_share check_utilization check_accumulator_slack check_clock_slew \
-        check_scan_shift check_reset check_equiv check_lef_tracks check_liberty_ports
+        check_scan_shift check_reset check_equiv check_lef_tracks check_liberty_ports check_flat_timing
 
 check_vt_share:
 	$(PYTHON) scripts/check_vt_share.py $(LAYOUT_DEF)
@@ -107,3 +108,12 @@ check_liberty_ports:
 	$(timing_command_given)
 	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(CHECKS_BUILD)/liberty_ports LIBERTY_CORNERS='$(LIBERTY_CORNERS)' \
 	  THREADS=$(STA_THREADS) TIMING_CMD='$(STA_CMD)' $(STA_CMD) scripts/check_liberty_ports.tcl
+
+# The netlist as the chip times it flat, from Liberty and each corner's SPEF without LEF, in
+# sessions of one corner each.
+FLAT_CORNERS ?= SS TT FF
+
+check_flat_timing:
+	$(timing_command_given)
+	HANDOFF_DIR=$(HANDOFF) CHECK_DIR=$(CHECKS_BUILD)/flat_timing FLAT_CORNERS='$(FLAT_CORNERS)' \
+	  THREADS=$(STA_THREADS) TIMING_CMD='$(STA_CMD)' $(STA_CMD) scripts/check_flat_timing.tcl
