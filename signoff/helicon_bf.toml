@@ -85,3 +85,10 @@ command = "make check_liberty_ports LIBERTY_CORNERS=FF"
 says = "port slacks differ by more than"
 needs = ["build/helicon_bf/handoff/helicon_bf.lef", "build/helicon_bf/handoff/helicon_bf.v",
          "build/helicon_bf/handoff/helicon_bf_FF.spef"]
+
+[[fault]]
+name = "filler_in_timing_netlist"
+build = "python3 tests/faults/leave_filler.py"
+command = "make check_flat_timing FLAT_CORNERS=SS"
+says = "have no Liberty cell and stay black boxes"
+needs = ["build/helicon_bf/handoff/helicon_bf.v", "build/helicon_bf/handoff/helicon_bf_SS.spef"]
