@@ -25,11 +25,21 @@ file                     content
                          clock port's driving cell
 ``helicon_bf_SS.spef``   parasitics of each corner (also ``_TT``, ``_FF``),
                          for flat timing
-``helicon_bf.v``         final netlist with scan
+``helicon_bf.v``         final netlist with scan, for timing and simulation
+``helicon_bf_lvs.v``     final netlist with every cell and the supplies, for
+                         LVS
 ``scan_chains.tsv``      scan chain order with inversions
 ``helicon_bf_func.sdc``  constraints of each mode (also ``_shift``), written
                          out in full so that they source no other file
 =======================  ====================================================
+
+``helicon_bf.v`` leaves out the fillers and taps, which are physical only and
+have no Liberty cell, so it links from the Liberty files alone.
+``helicon_bf_lvs.v`` keeps every cell of the layout, fillers and taps included,
+with its ``VDD`` and ``VSS`` pins connected, and is the netlist to compare with
+the layout in the chip's LVS. The area of each Liberty model is the die's
+(28,695.3 um2) rather than that of its cells, so that your area accounting
+counts the whole footprint of the block.
 
 The SDC files are the constraints of the block as the timing models were
 written from them, that is without ``set_driving_cell`` on the inputs, and
@@ -37,12 +47,15 @@ with the port budgets referred to the register clock pin nearest the mean
 clock arrival at TT. Your own drivers replace the block's assumption of a
 ``BUFx2`` when you time the instance in place.
 
-Two checks of the views run in ``make checks``. The first reads the LEF as a
+Three checks of the views run in ``make checks``. The first reads the LEF as a
 router would and finds every M7 track of the chip's one-in-three pattern free
 of pins and obstructions over the whole block. The second times the port
 paths through each corner's Liberty model and compares them with the block's
-own timing of the same paths at that corner, with the same SPEF. The sign-off
-record says which run built the views that these checks passed on.
+own timing of the same paths at that corner, with the same SPEF. The third
+reads ``helicon_bf.v`` as flat timing at the chip does, from Liberty without
+LEF and with each corner's SPEF, and fails if an instance has no Liberty cell
+or a net that drives a load has no parasitics. The sign-off record says which
+run built the views that these checks passed on.
 
 Placement
 ---------
