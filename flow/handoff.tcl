@@ -55,6 +55,23 @@ if {$mode ne "func"} {
 
 # timing model of this corner
 write_timing_model -library_name ${design}_$process -cell_name $design $out/${design}_$process.lib
+
+# Set the model's area to the die's in place of the cells' area, because the chip's area
+# accounting takes the block's footprint from it.
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+set file [open $out/${design}_$process.lib]
+set liberty [read $file]
+close $file
+if {[regexp -all -line {^\s*area\s*:} $liberty] != 1} {
+  error "handoff: $out/${design}_$process.lib holds no single area statement"
+}
+regsub -line {^(\s*area\s*:\s*)[^;]*;} $liberty "\\1$die_area;" liberty
+set file [open $out/${design}_$process.lib w]
+puts -nonewline $file $liberty
+close $file
+puts "handoff: model area $die_area um2, the die's"
 puts "handoff: wrote $out/${design}_$process.lib and $out/${design}_$process.spef"
 if {$process ne "TT"} {
   exit
@@ -71,8 +88,23 @@ if {$slew > $clock_max_slew} {
   error "handoff: the clock slew of $slew ps at TT passes the limit of $clock_max_slew ps"
 }
 
+# Leave the cells without a Liberty view (fillers and taps) out of the netlist for timing and
+# simulation. The LVS netlist keeps them, with the supply connections.
+set physical_only [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![llength [get_lib_cells -quiet $master]]} {
+    dict incr physical_only $master
+  }
+}
+dict for {master count} $physical_only {
+  puts "handoff: left $count instances of $master out of $design.v"
+}
+
 # netlist and functional constraints
-write_verilog $out/$design.v
+write_verilog -remove_cells [dict keys $physical_only] $out/$design.v
+write_verilog -include_pwr_gnd $out/${design}_lvs.v
+puts "handoff: wrote $out/$design.v and, with every cell and the supplies, $out/${design}_lvs.v"
 file copy -force $build/final/scan_chains.tsv $out/scan_chains.tsv
 write_sdc -map_hpins $out/${design}_func.sdc
 
