@@ -67,8 +67,8 @@ STA_CMD = $(STA_TOOL) -threads $(STA_THREADS) -no_init -no_splash -exit
 $(BUILD)/handoff/$(DESIGN).lef: $(BUILD)/handoff.inputs
 	@mkdir -p $(BUILD)/handoff
 	for corner in SS FF TT; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_MODE=func $(PNR_CMD) -log $(BUILD)/handoff/handoff_$$corner.log \
+	  HANDOFF_CORNER=$$corner HANDOFF_MODE=func THREADS=$(PNR_THREADS) $(PNR_CMD) -log $(BUILD)/handoff/handoff_$$corner.log \
 	    flow/handoff.tcl || exit 1; \
 	done
-	HANDOFF_CORNER=TT HANDOFF_MODE=shift $(PNR_CMD) -log $(BUILD)/handoff/handoff_shift.log flow/handoff.tcl
+	HANDOFF_CORNER=TT HANDOFF_MODE=shift THREADS=$(PNR_THREADS) $(PNR_CMD) -log $(BUILD)/handoff/handoff_shift.log flow/handoff.tcl
 
