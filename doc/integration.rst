@@ -19,7 +19,7 @@ file                     content
                          the memories stay as the kit gives them, without
                          layout (in ``build/helicon_bf/final``)
 ``helicon_bf.lef``       abstract with the pins on their edges, the
-                         obstructions and the free M7 tracks
+                         obstructions and the free M7 tracks, about 90 kB
 ``helicon_bf_SS.lib``    timing model of each corner (also ``_TT``, ``_FF``),
                          each written in a session of its own and without the
                          clock port's driving cell
@@ -41,6 +41,17 @@ the layout in the chip's LVS. The area of each Liberty model is the die's
 (28,695.3 um2) rather than that of its cells, so that your area accounting
 counts the whole footprint of the block.
 
+The abstract carries routing and cut layers only. M1 to M8 and the vias
+from V1 to V8 are obstructed over the whole die, except where a signal pin
+needs its way in: around each M4 pin the obstruction is held back by the M4
+spacing on the pin's three inner sides, and the pin reaches the die edge, so
+you connect to it along M4 from outside the block. On M7 the obstruction
+leaves out the 1,116 reserved tracks, each with half its width and the M7
+spacing on either side, so that your router sees exactly those tracks free.
+M9 carries only the supply pins, the straps of ``VDD`` (``USE POWER``) and
+``VSS`` (``USE GROUND``). ``clk`` is marked ``USE CLOCK``, and ``SYMMETRY X``
+allows the MX orientation below.
+
 The SDC files are the constraints of the block as the timing models were
 written from them, that is without ``set_driving_cell`` on the inputs, and
 with the port budgets referred to the register clock pin nearest the mean
@@ -48,8 +59,10 @@ clock arrival at TT. Your own drivers replace the block's assumption of a
 ``BUFx2`` when you time the instance in place.
 
 Three checks of the views run in ``make checks``. The first reads the LEF as a
-router would and finds every M7 track of the chip's one-in-three pattern free
-of pins and obstructions over the whole block. The second times the port
+router would. It finds every M7 track of the chip's one-in-three pattern free
+of pins and obstructions over the whole block, every layer a routing or cut
+layer, and every signal pin on the die edge with its way in clear of
+obstructions. The second times the port
 paths through each corner's Liberty model and compares them with the block's
 own timing of the same paths at that corner, with the same SPEF. The third
 reads ``helicon_bf.v`` as flat timing at the chip does, from Liberty without
