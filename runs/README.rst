@@ -127,6 +127,15 @@ The records below the table give the cause and the fix of each.
      - 0
      - 0 router, 0 deck
      - 15,437
+   * - r17 release 1.0.1 from a clean checkout, new views
+     - 1f34656
+     - GDS, views, release sign-off, checks
+     - +22.6 (SS)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 15,437
 
 Records
 -------
@@ -151,3 +160,5 @@ Records
   sized clock tree, SIGNOFF PASS.
 - r16_release.rst: release 1.0 from a clean checkout, SIGNOFF PASS with
   ``--release``.
+- r17_release_1_0_1.rst: release 1.0.1, the abstract, Liberty area and
+  netlists that a chip flow loads, SIGNOFF PASS with ``--release``.
