@@ -13,12 +13,30 @@ module hbf_sram_factor (
 
   logic        macro_write;
   logic        macro_read;
+  logic        write_clock;
+  logic        read_clock;
   logic        read_pending;
   logic [63:0] macro_data;
 
   // keep the macro idle during scan shift
   assign macro_write = write_enable && !scan_en;
   assign macro_read  = read_enable && !scan_en;
+
+  // Tie the test enables low, so that the macro stays unclocked during scan shift. It holds
+  // no scan flops and its enables are low then, so an open gate would only spend clock power.
+  hbf_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (macro_write),
+    .test_enable (1'b0),
+    .gclk        (write_clock)
+  );
+
+  hbf_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (macro_read),
+    .test_enable (1'b0),
+    .gclk        (read_clock)
+  );
 
   fakeregfile_128x64 u_macro (
     .rdata_out (macro_data),
@@ -28,8 +46,8 @@ module hbf_sram_factor (
     .wmask_in  ({64{1'b1}}),
     .wen_in    (macro_write),
     .ren_in    (macro_read),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clock),
+    .rclk      (read_clock)
   );
 
   // register the macro output after each read

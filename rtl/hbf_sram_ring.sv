@@ -12,6 +12,7 @@ module hbf_sram_ring (
 
   logic         macro_enable;
   logic         macro_write;
+  logic         macro_clock;
   logic         read_pending;
   logic [127:0] macro_data;
 
@@ -19,13 +20,22 @@ module hbf_sram_ring (
   assign macro_enable = enable && !scan_en;
   assign macro_write  = enable && write && !scan_en;
 
+  // Tie the test enable low, so that the macros stay unclocked during scan shift. They hold
+  // no scan flops and their enables are low then, so an open gate would only spend clock power.
+  hbf_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (1'b0),
+    .gclk        (macro_clock)
+  );
+
   fakeram_256x64 u_lower (
     .rd_out  (macro_data[63:0]),
     .wd_in   (write_data[63:0]),
     .addr_in (addr),
     .we_in   (macro_write),
     .ce_in   (macro_enable),
-    .clk     (clk)
+    .clk     (macro_clock)
   );
 
   fakeram_256x64 u_upper (
@@ -34,7 +44,7 @@ module hbf_sram_ring (
     .addr_in (addr),
     .we_in   (macro_write),
     .ce_in   (macro_enable),
-    .clk     (clk)
+    .clk     (macro_clock)
   );
 
   // register the macro output after each read

@@ -12,6 +12,7 @@ module hbf_sram_sum (
 
   logic        macro_enable;
   logic        macro_write;
+  logic        macro_clock;
   logic        read_pending;
   logic [63:0] macro_data;
 
@@ -19,13 +20,22 @@ module hbf_sram_sum (
   assign macro_enable = enable && !scan_en;
   assign macro_write  = enable && write && !scan_en;
 
+  // Tie the test enable low, so that the macro stays unclocked during scan shift. It holds
+  // no scan flops and its enables are low then, so an open gate would only spend clock power.
+  hbf_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (1'b0),
+    .gclk        (macro_clock)
+  );
+
   fakeram7_128x64 u_macro (
     .rd_out  (macro_data),
     .wd_in   (write_data),
     .addr_in (addr),
     .we_in   (macro_write),
     .ce_in   (macro_enable),
-    .clk     (clk)
+    .clk     (macro_clock)
   );
 
   // register the macro output after each read
