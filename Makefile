@@ -10,6 +10,7 @@ include tests/unit/front.mk
 include tests/unit/fp.mk
 include tests/unit/cov.mk
 include tests/unit/solver.mk
+include tests/unit/memclock.mk
 include tb/tb.mk
 include scripts/checks.mk
 include tests/mutants/mutants.mk
@@ -40,7 +41,7 @@ check-generated:
 	$(PYTHON) scripts/schedule.py --check
 
 # unit benches
-unit: unit-front fp-unit cov-test solver-unit
+unit: unit-front fp-unit cov-test solver-unit memclock-unit
 
 # testbench, coverage and mutants as the sign-off command judges them
 bench:
