@@ -429,6 +429,73 @@ writes its own simulation model of each macro (``models/``), because the
 All macros read synchronously: data appears after the clock edge that takes
 the address, and the wrappers register it once more.
 
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Each clock pin of a macro is driven by a clock gate (``hbf_clock_gate``) in
+its wrapper, enabled by the same port enable that drives the macro's
+``wen_in``, ``ren_in`` or ``ce_in``. The two macros of the FIFO and of the
+ring share their gates, so 13 gates drive the 16 clock pins. A macro does
+nothing at an edge with its port disabled, so the function is unchanged. The
+gates' test enable is tied low, and a memory therefore stays unclocked during
+scan shift, when its enables are held low.
+
+The memories' Liberty charges 1.345 pJ at every rising and every falling
+edge of a clock pin, whether or not the port is enabled. That is 3.01 mW a
+pin at 1.12 GHz, and 48.2 mW for the 16 pins. A gated pin draws it only in
+the cycles in which its port is enabled. The table gives those cycles in a
+frame of 128 cycles in the middle of the workload's line (one sample a
+frame, ``LANES = 2``), as the memory clock bench (``tests/unit/memclock``)
+counts them over 128 frames, and the clock-pin power at the typical corner.
+
+==================  ====  ==============  ===========  ===========  ===========
+port                pins  enabled cycles  ungated, mW  gated, mW    saving, mW
+==================  ====  ==============  ===========  ===========  ===========
+factor store write  4     40              12.05        3.77         8.29
+FIFO write          2     8               6.03         0.38         5.65
+FIFO read           2     8               6.03         0.38         5.65
+ring                2     50              6.03         2.35         3.67
+factor read, B      2     59.5            6.03         2.80         3.22
+factor read, A      2     78              6.03         3.67         2.35
+running sum, imag   1     56              3.01         1.32         1.69
+running sum, real   1     72              3.01         1.69         1.32
+total               16                    48.21        16.36        31.85
+==================  ====  ==============  ===========  ===========  ===========
+
+The factor stores' figures follow from the solver program. A window's
+program of 226 cycles reads port A in 156 cycles and port B in 119, and
+writes both copies in 44, and the converter's queue adds 36 writes. Each lane
+runs one window in two frames. The imaginary running-sum macro holds only the
+28 off-diagonal entries, so it is enabled in 56 cycles, against 72 for the
+real one. At the start of a line and during an output stall the ports are
+idle more often, so over a whole run the saving is a little larger. The
+gates' own internal power is under 0.001 mW each.
+
+Every gate enable is a same-cycle setup path from registers on ``clk`` to
+the gate, which must see its enable stable before the rising edge. Because a
+gate sits ahead of its macro on the clock tree, the enable has less time
+than the macro's own enable pin, by the gate's delay and the wire to the
+macro. ``scan_en`` enters every enable through one AND gate. It is constant
+in both timing modes, so that input is not timed there.
+
+==================  ==========================================================
+port                enable comes from
+==================  ==========================================================
+FIFO write          the ``port_valid`` register of the input stage
+FIFO read           ``issue``, through the FIFO count, the type flag that the
+                    read pointer selects and the frame start (about 13 levels
+                    in synthesis, the longest enable)
+ring                the ``ring_enable`` register of the sliding sum
+running sum         the ``sum_enable_re`` and ``sum_enable_im`` registers
+factor read         the program's control word register
+factor write        the control word's write enable, or the converter queue's
+                    count register when it is not zero
+==================  ==========================================================
+
+In shift mode the case analysis holds every memory gate closed, so no clock
+reaches the macros and the paths from their outputs to the read registers
+are not timed. They carry no data during shift.
+
 Timing of one window
 --------------------
 
@@ -470,7 +537,8 @@ before they are written. ``in_ready`` and ``out_valid`` are loaded from the
 synchronizer's second stage, one cycle ahead of the internal reset, so they
 are low in every cycle of the internal reset, its first included. Clock
 gates (``hbf_clock_gate``, the kit's integrated clock gate with its test
-enable on ``scan_en``) gate every register bank that has an enable.
+enable on ``scan_en``) gate every register bank that has an enable. The
+gates of the memory ports have their test enable tied low.
 
 Physical plan
 -------------
@@ -555,10 +623,19 @@ included, taps and fillers aside).
 RTL freeze
 ----------
 
-The RTL as last changed in commit a889ccf is frozen, after the first full
+The RTL as last changed in commit a889ccf was frozen, after the first full
 pass (run r08) closed setup and hold in both modes at every corner with no
 RTL change called for. The outline that the 63% starting utilization gives for this
 RTL is a die of 214.272 x 133.920 um (28,695 um2) around a core of 209.952 x
 129.600 um (27,210 um2), which can now join the limits. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded
 with it.
+
+The RTL was changed after the freeze to gate the memories' clocks (section
+Memory clock gating). The reason is the sign-off power report of release
+1.0, which gives 118.1 mW on the workload at the typical corner. The
+memories take 75.7 mW of it: 26.0 mW are the fixed figures of the limits
+for each macro, and 49.7 mW come from the memories' Liberty, almost all of
+it at their clock pins, which are charged at every edge whether or not a
+port is enabled. The change adds 13 clock gates and leaves every register
+as it was.
