@@ -148,9 +148,9 @@ Test
 The block has full scan with 16 chains between ``scan_in[c]`` and
 ``scan_out[c]``, each of at most 1,500 flip-flops (1,109 to 1,112 in this
 layout), shifted at up to 200 MHz with ``scan_en`` high. While ``scan_en`` is
-high every clock gate is open and every memory is held disabled. The ten
-memories and the paths through them are not tested by scan. In functional
-mode ``scan_en`` must be 0.
+high every register clock gate is open, and every memory is held disabled
+with its clock gated off. The ten memories and the paths through them are
+not tested by scan. In functional mode ``scan_en`` must be 0.
 
 ``scan_chains.tsv`` lists each chain from ``scan_in`` to ``scan_out``, one row
 for each flip-flop and a last row for the port:

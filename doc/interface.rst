@@ -152,6 +152,6 @@ Scan
 
 ``scan_en`` high selects the shift path of all 16 chains, from ``scan_in[c]``
 to ``scan_out[c]``, at up to 200 MHz, and holds the chip enable and write
-enable of every memory inactive. Every clock gate is open while ``scan_en``
-is high. In functional mode ``scan_en`` must be 0, and ``scan_out`` then
-carries no function.
+enable of every memory inactive. While ``scan_en`` is high every register
+clock gate is open and every memory's clock is gated off. In functional
+mode ``scan_en`` must be 0, and ``scan_out`` then carries no function.
