@@ -10,29 +10,41 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Take the macro clock pins off the clock before the tree is built, because the tree builder
-# would put them on a macro tree of their own and clock them far from their registers.
+# Take the memory clock gates off the clock before the tree is built, because the tree builder
+# would put the macros behind them on a macro tree of their own and clock them far from their
+# registers.
 set clock_net [[$block findBTerm clk] getNet]
-set macro_pins [dict create]
+set memory_gates [dict create]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
-    dict lappend macro_pins $inst [[$iterm getMTerm] getName]
+    error "cts: macro [$inst getName] takes its clock straight from clk, not from a clock gate"
+  }
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set macro_pins {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend macro_pins $load
+    }
+  }
+  if {[llength $macro_pins]} {
+    dict set memory_gates $inst $macro_pins
     $iterm disconnect
   }
 }
-puts "cts: [dict size $macro_pins] macros taken off the clock"
+puts "cts: [dict size $memory_gates] memory clock gates taken off the clock"
 
 # register tree
 clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-# Size each buffer of the tree one step up its ladder while a pin that it drives reads more than
-# the sizing slew at the slow corner, and repeat until none does. The tree builder holds its slew
-# limit only roughly, and the buffers that feed the macro buffers gain a wire after it.
+# Size each buffer of the tree and each memory clock gate one step up its ladder while a pin that
+# it drives reads more than the sizing slew at the slow corner, and repeat until none does. The
+# tree builder holds its slew limit only roughly, and the buffers that feed the memory gates gain
+# a wire after it.
 proc size_tree_buffers {stage} {
-  global db block clock_sizing_slew clock_buffer_ladder
+  global db block clock_sizing_slew clock_buffer_ladder memory_gates memory_gate_ladder
   set swaps 0
   set rounds 0
   set changed 0
@@ -53,10 +65,15 @@ proc size_tree_buffers {stage} {
       }
       if {$driver eq "" || $worst <= $clock_sizing_slew} continue
       set master [[$driver getMaster] getName]
-      if {![regexp {^(BUFx[0-9]+f?)(_.*)$} $master -> size suffix]} continue
-      set step [lsearch -exact $clock_buffer_ladder $size]
-      if {$step < 0 || $step == [llength $clock_buffer_ladder] - 1} continue
-      set larger [$db findMaster [lindex $clock_buffer_ladder [expr {$step + 1}]]$suffix]
+      if {[dict exists $memory_gates $driver]} {
+        set ladder $memory_gate_ladder
+      } else {
+        set ladder $clock_buffer_ladder
+      }
+      if {![regexp {^(BUFx[0-9]+f?|ICGx[0-9p]+(?:DC)?)(_.*)$} $master -> size suffix]} continue
+      set step [lsearch -exact $ladder $size]
+      if {$step < 0 || $step == [llength $ladder] - 1} continue
+      set larger [$db findMaster [lindex $ladder [expr {$step + 1}]]$suffix]
       if {$larger eq "NULL"} continue
       $driver swapMaster $larger
       incr changed
@@ -106,11 +123,44 @@ proc net_distance {net x y} {
   return $nearest
 }
 
+# Size a memory clock branch, the buffer up its ladder until the macro clock pins read at most
+# the sizing slew at the slow corner, and the gate up its own until the buffer's input does.
+# Stop with an error if the pins still read more than the slew limit at the top of the ladders.
+proc size_memory_branch {gate buffer} {
+  global db clock_sizing_slew clock_max_slew clock_buffer_ladder memory_gate_ladder
+  while 1 {
+    estimate_parasitics -placement
+    set pins_slew 0.0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      set pin [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+      set pins_slew [expr {max($pins_slew, [get_property $pin slew_max])}]
+    }
+    set input_slew [get_property [get_pins [get_full_name [get_cells [$buffer getName]]]/A] slew_max]
+    set changed 0
+    foreach {inst slew ladder pattern} [list $buffer $pins_slew $clock_buffer_ladder {^(BUFx[0-9]+f?)(_.*)$} \
+                                           $gate $input_slew $memory_gate_ladder {^(ICGx[0-9p]+(?:DC)?)(_.*)$}] {
+      if {$slew <= $clock_sizing_slew} continue
+      if {![regexp $pattern [[$inst getMaster] getName] -> size suffix]} continue
+      set step [lsearch -exact $ladder $size]
+      if {$step < 0 || $step == [llength $ladder] - 1} continue
+      $inst swapMaster [$db findMaster [lindex $ladder [expr {$step + 1}]]$suffix]
+      set changed 1
+    }
+    if {!$changed} break
+  }
+  if {$pins_slew > $clock_max_slew} {
+    error [format "cts: the macro clock pins behind %s read %.1f ps of slew at the slow corner" \
+      [$gate getName] $pins_slew]
+  }
+}
+
 size_tree_buffers "register tree"
 
-# Hang each macro on the register tree: a buffer of its own beside its clock pins, fed from the
-# net of the tree that brings the pins closest to the target arrival. The nets in reach are
-# ranked by their driver's arrival, the new buffer and the wire, and the best few are timed.
+# Hang each memory clock gate on the register tree. The gate drives a buffer, and the buffer the
+# macro clock pins, because no gate of the kit drives a pair's two pins within the slew limit.
+# Both are placed beside the pins, and the gate is fed from the net of the tree that brings the
+# pins closest to the target arrival. The nets in reach are ranked by their driver's arrival,
+# the branch and the wire, and the best few are timed with the branch sized.
 set target [expr {[mean_clock_arrival clk slow] - $macro_clock_lead}]
 set tree_nets {}
 foreach net [lrange [ungated_tree_nets] 1 end] {
@@ -120,20 +170,35 @@ foreach net [lrange [ungated_tree_nets] 1 end] {
 }
 puts [format "cts: %d nets on the ungated tree, macro clock target %.1f ps at the slow corner" \
   [llength $tree_nets] $target]
-dict for {macro pins} $macro_pins {
-  set box [[$macro findITerm [lindex $pins 0]] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set name "clkbuf_macro_[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]"
+dict for {gate macro_pins} $memory_gates {
+  set pin_x 0
+  set pin_y 0
+  foreach iterm $macro_pins {
+    set box [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set pin_x [expr {$pin_x / [llength $macro_pins]}]
+  set pin_y [expr {$pin_y / [llength $macro_pins]}]
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+
+  # buffer between the gate and the macro clock pins
+  set name "clkbuf_memory_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"
   set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] $name]
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$macro findITerm $pin] connect $net
+  foreach iterm $macro_pins {
+    $iterm disconnect
+    $iterm connect $net
   }
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $gated_net
+
   set ranked {}
   foreach entry $tree_nets {
     lassign $entry feed_net driver_arrival feed_driver
@@ -141,29 +206,39 @@ dict for {macro pins} $macro_pins {
     if {$distance > $macro_clock_reach} continue
     lassign [$feed_driver getAvgXY] ok driver_x driver_y
     if {abs($driver_x - $pin_x) + abs($driver_y - $pin_y) > $macro_clock_reach * $dbu} continue
-    set guess [expr {$driver_arrival + $macro_buffer_delay + $macro_wire_delay * $distance}]
+    set guess [expr {$driver_arrival + $memory_branch_delay + $macro_wire_delay * $distance}]
     lappend ranked [list [expr {abs($guess - $target)}] $feed_net]
   }
-  set probe [get_pins "[get_full_name [get_cells [$macro getName]]]/[lindex $pins 0]"]
+  set ranked [lsort -real -index 0 $ranked]
+  if {![llength $ranked]} {
+    error "cts: no tree net within $macro_clock_reach um of [$gate getName]"
+  }
+
+  # Size the branch on the likeliest feed before the feeds are timed, so that they are timed with
+  # its own delay.
+  [$gate findITerm CLK] connect [lindex $ranked 0 1]
+  size_memory_branch $gate $buffer
+  [$gate findITerm CLK] disconnect
+
+  set probe_iterm [lindex $macro_pins 0]
+  set probe [get_pins "[get_full_name [get_cells [[$probe_iterm getInst] getName]]]/[[$probe_iterm getMTerm] getName]"]
   set best {}
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$macro_clock_candidates - 1}]] {
+  foreach candidate [lrange $ranked 0 [expr {$macro_clock_candidates - 1}]] {
     set feed_net [lindex $candidate 1]
-    [$buffer findITerm A] connect $feed_net
+    [$gate findITerm CLK] connect $feed_net
     estimate_parasitics -placement
     set offset [expr {[clock_arrival $probe slow] - $target}]
     if {![llength $best] || abs($offset) < abs([lindex $best 0])} {
       set best [list $offset $feed_net]
     }
-    [$buffer findITerm A] disconnect
+    [$gate findITerm CLK] disconnect
   }
-  if {![llength $best]} {
-    error "cts: no tree net within $macro_clock_reach um of [$macro getName]"
-  }
-  [$buffer findITerm A] connect [lindex $best 1]
-  puts [format "cts: %s (%s) on %s, %+.1f ps from the target" [$macro getName] [join $pins " "] \
+  [$gate findITerm CLK] connect [lindex $best 1]
+  puts [format "cts: %s (%s, %s, %d macro clock pins) on %s, %+.1f ps from the target" [$gate getName] \
+    [[$gate getMaster] getName] [[$buffer getMaster] getName] [llength $macro_pins] \
     [[lindex $best 1] getName] [lindex $best 0]]
 }
-size_tree_buffers "macro buffers hung"
+size_tree_buffers "memory branches hung"
 global_connect
 detailed_placement
 

@@ -111,16 +111,21 @@ set clock_wire_layer M5
 # 1.3 times faster than SS, so 40 ps keeps the routed tree under 60 ps at TT.
 set clock_sizing_slew 40
 set clock_buffer_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-# Each macro gets a buffer of its own on the register tree, hung where its clock pins see the
-# mean register arrival less a lead, because the fakeram inputs ask for 50 ps of hold. A two-port
-# memory's two clock pins load it with 50 fF, which gave 73 ps of slew at TT from a BUFx6f.
+# Each memory port's clock gate drives a buffer beside the clock pins, and the gate is hung on the
+# register tree where those pins see the mean register arrival less a lead, because the fakeram
+# inputs ask for 50 ps of hold. A memory clock pin loads the buffer with about 25 fF, and the two
+# pins of a pair with 50 fF, which gave 73 ps of slew at TT from a BUFx6f, so the buffer starts
+# large. The largest gate of the kit gives 44 ps into one pin at SS, and 82 ps into a pair.
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 set macro_clock_lead 25
 set macro_clock_candidates 12
-# A macro's feed net must have its driver within the reach too, because a net hung from a far
-# driver brought 66 ps of slew at TT to the macro buffer over its long wire.
-set macro_clock_reach 40
-set macro_buffer_delay 25
+# A memory gate's feed net must have its driver within the reach too, because a net hung from a
+# far driver brought 66 ps of slew at TT to a macro buffer over its long wire. A gate's clock pin
+# loads the wire far less than that buffer did, so the reach is twice the buffer's 40 um, which
+# lets the later branches of the tree reach the target.
+set macro_clock_reach 80
+set memory_branch_delay 55
 set macro_wire_delay 1.0
 set setup_margin 0
 # Hold is repaired to 10 ps, the 4 to 6 ps that flat timing at the chip reads worse inside a block
@@ -139,7 +144,6 @@ set extraction_rules $platform/rcx_patterns.rules
 
 # final and hand-off
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set abstract_bloat 0
 
 # Load the kit's layout and timing views, at the slow corner alone or at the corners named in a
 # dictionary of corner and process.
