@@ -106,3 +106,8 @@ build = "python3 tests/faults/leave_filler.py"
 command = "make check_flat_timing FLAT_CORNERS=SS"
 says = "have no Liberty cell and stay black boxes"
 needs = ["build/helicon_bf/handoff/helicon_bf.v", "build/helicon_bf/handoff/helicon_bf_SS.spef"]
+
+# Power on the workload at TT, the bound of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 100
