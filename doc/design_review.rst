@@ -146,6 +146,89 @@ Second review
        with the converter's buffer assertion and the solver lanes' queue
        assertion.
 
+Review of the memory clock gating
+---------------------------------
+
+Gating each memory port's clock (release 1.1) changes the clocking of all
+ten macros, so the change's plan was reviewed in the same way, with only the
+specification and the plan in hand. The plan then placed a kit clock gate
+beside each port's clock pins and sized the gate itself up to ``ICGx8DC``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - MG-1
+     - high
+     - No gate of the kit meets the sizing slew. ``ICGx8DC`` gives 43.7 ps
+       at SS into one clock pin (27 fF) and 82.1 ps into a pair (54 fF),
+       against 40 ps, so the ladder stopped at its top without an error. The
+       shared FIFO and ring gates would give about 66 ps at TT after routing,
+       over the 60 ps limit, and no report looked at the macro clock pins.
+     - Each gate drives a buffer beside the pins (``BUFx12f``, sized up the
+       clock buffer ladder, ``BUFx24`` for a pair), and the stage stops with
+       an error when the pins still read over 60 ps at the top of both
+       ladders.
+     - The clock tree stage's log (every branch within 40 ps at SS, the
+       pairs on ``BUFx24``), and the sign-off ``clocks`` and ``electrical``
+       checks and ``check_clock_slew`` of run r19.
+   * - MG-2
+     - medium
+     - The feed net was chosen while the gate was still ``ICGx1``, which
+       takes 154 ps into one pin at SS, and the gate was sized up only later.
+       The pins then arrived up to 116 ps (one pin) and 235 ps (pair) earlier
+       than the choice assumed, between 78.6 ps before and 1.3 ps after the
+       mean register arrival in the first trial layout.
+     - The branch is sized on the likeliest feed before the feeds are timed.
+       Feeds may lie 80 um away, because a gate's clock pin loads the wire
+       little.
+     - Run r19: after routing the memory clock pins lie 33.0 ps before to
+       5.2 ps after the mean register arrival at SS, against the target of
+       25 ps before.
+   * - MG-3
+     - medium
+     - The longest enable, the FIFO read, had +289 ps with ideal clocks. The
+       lead, an ``ICGx8DC``'s 55 ps of delay and its 92 ps of setup (49 ps
+       for ``ICGx1``), skew and derate leave about +64 ps at SS.
+     - The gate drives only its buffer and stays ``ICGx1``.
+     - Run r19: the FIFO read enable has +142.3 ps of setup at SS on the
+       routed layout, the other enables +370 ps or more, and every enable
+       +99.7 ps or more of hold at FF. The sign-off ``slack`` check times the
+       gates' enables.
+   * - MG-4
+     - medium
+     - The equivalence proof named in the plan was on the synthesized
+       netlist, so a gate hung below another gate or through an inverter in
+       the layout would pass.
+     - None needed in the design. The project's equivalence check proves the
+       final layout's netlist equal to the RTL with ``scan_en`` at 0 and the
+       macros compared at their pins, clock pins included.
+     - ``check_equiv`` in ``make checks`` and the sign-off ``equiv`` check
+       of run r19.
+   * - MG-5
+     - low
+     - The specification gave each gate's own power as under 0.001 mW. An
+       ``ICGx8DC`` at TT draws 0.003 to 0.012 mW, and its clock pin toggles
+       in every cycle.
+     - The specification gives about 0.01 mW a gate.
+     - The sign-off ``power`` check of run r19, by class.
+
+The review found no fault in these points. The gates cannot glitch, since the
+latch holds the enable while the clock is high, and the shared FIFO and ring
+gates always see equal enables. The read-data register keeps over 100 ps of
+hold. Hold buffers are still needed at the memory inputs, about one an input
+at the intended lead. The read path has about 600 ps of slack, so a late
+memory clock costs nothing there. In shift mode no path reaches a memory,
+and capture works as before. Each gate's enable is the same signal as its
+memory's own enable pin, so the gates add no spurious write after reset. The
+saving per pin is right, since an enabled cycle charges both edges and a
+gated cycle neither.
+
 State
 -----
 

@@ -469,7 +469,7 @@ runs one window in two frames. The imaginary running-sum macro holds only the
 28 off-diagonal entries, so it is enabled in 56 cycles, against 72 for the
 real one. At the start of a line and during an output stall the ports are
 idle more often, so over a whole run the saving is a little larger. The
-gates' own internal power is under 0.001 mW each.
+gates' own power is about 0.01 mW each.
 
 Every gate enable is a same-cycle setup path from registers on ``clk`` to
 the gate, which must see its enable stable before the rising edge. Because a
@@ -571,10 +571,24 @@ keeps the M7 spacing. The M9 straps are the block's power pins, fed from
 the chip's bumps as the integration notes place an instance. The rows beside
 each macro get an M5 strap pair of their own, because the core straps stop at
 the macro's halo. The clock tree is built for at most 60 ps of slew at the
-clock pins at the typical corner, with the macros' clock pins on the register
-tree. Its buffers are sized until the placement estimate reads at most 40 ps
-at the slow corner, because routed clock nets read up to 20 ps above that
-estimate, and each macro hangs on a net whose driver is within 40 um.
+clock pins at the typical corner. Its buffers are sized until the placement
+estimate reads at most 40 ps at the slow corner, because routed clock nets
+read up to 20 ps above that estimate. Each memory port's clock gate is then
+placed beside the macro clock pins that it serves and hung on the register
+tree, on a net whose driver is within 80 um, where the pins see the mean
+register arrival less a lead of 25 ps. The gate drives a buffer next to it,
+and the buffer the pins, because the largest gate of the kit gives 44 ps into
+one pin at the slow corner and 82 ps into the two pins of a pair.
+
+The lead follows from the memories' inputs, which ask for 50 ps of hold at
+every corner against about 30 ps of clock-to-output and wire at the fast
+corner. A lead of 25 ps at the slow corner is about 13 ps at the fast one,
+which leaves roughly one hold buffer an input with the 10 ps margin. The
+memory inputs still have over 130 ps of setup at the slow corner, and the read
+paths about 600 ps, so a larger lead would only move hold buffers from the
+inputs into timing margin that nothing needs. In the routed layout of run r19
+58 hold buffers stand in front of the memories' 1,154 inputs, against 150 in
+release 1.0.1.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
@@ -607,6 +621,29 @@ build meets with 82,462 logic cells (buffers and ties aside). The ``cells``
 figure of the limits, 170,000, is a ceiling at twice the estimate rather
 than a size, because synthesis settings alone move the count by half, and
 the sign-off size check allows 1.5 times it.
+
+A third of the placed cells are buffers and inverters. Their names tell
+which step of the flow added them:
+
+=========================  ==============  ==============  ======================================
+added by                   release 1.0.1   release 1.1     purpose
+=========================  ==============  ==============  ======================================
+synthesis                  15,340          15,552          15,214 and 15,412 of them inverters,
+                                                           most on the scan flops' QN outputs
+hold repair                14,233          11,773          mostly on the scan path into SI
+clock tree                 1,211           827             the register tree and memory branches
+repair of slew and timing  2,525           2,113           long nets and critical paths
+``scan_en`` tree           841             763             the scan enable's buffer tree
+=========================  ==============  ==============  ======================================
+
+The scan flop of the kit (``SDFH``) has only an inverted output, so
+synthesis keeps the register's polarity with an inverter behind each flop
+that needs it, which the equivalence proof relies on. The hold buffers sit
+mostly on the chains, where one flop's output feeds the next one's scan input
+through a short wire and the scan input asks for more hold than the flop's
+clock-to-output gives. They are needed for shift at the margin below. Only
+58 of them stand in front of the memories, so the memory clock lead saves
+little there.
 
 Hold is repaired to a margin of 10 ps at every corner. Flat timing of a chip
 that holds the block has read hold 4 to 6 ps worse inside a block than the
