@@ -57,6 +57,14 @@ set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {$aspect_ratio * $die_height}]
 set sites [expr {int(floor(($die_width - 2 * $margin) / $site_width))}]
+
+# Keep the outline frozen with the RTL, which the limits hold, and report the size that the
+# netlist alone would give.
+puts [format "floorplan: the netlist at %.0f%% asks for %d rows of %d sites" [expr {100 * $utilization}] \
+  $rows $sites]
+lassign $frozen_core sites rows
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

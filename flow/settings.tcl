@@ -48,6 +48,9 @@ set row_height 0.27
 # the M4 pitch, so that macros flush with either edge have their pins on M4 tracks.
 set core_margin 2.16
 set row_group 8
+# The outline frozen with the RTL, a core of 3,888 sites by 480 rows (209.952 x 129.600 um) in a
+# die of 214.272 x 133.920 um. A later netlist must fit it.
+set frozen_core {3888 480}
 set bands {input 0.15 covariance 0.30 converter 0.10 solver 0.40 output 0.05}
 # Each macro pair sits at a share of its band's free width from the west end, with its pins
 # facing inward (toward each other) or west.
