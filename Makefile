@@ -71,11 +71,12 @@ layout-checks: final
 ci: model-test check-generated bench mutants mutant-proofs lanes-regression place early check-layout layout-checks
 
 # every level from a clean checkout to GDS, the whole sign-off run and the project's own checks,
-# each with its output kept for the sign-off record
+# each with its output kept for the sign-off record; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	@mkdir -p $(REPORTS)
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(REPORTS)/signoff -j $(SIGNOFF_JOBS) 2>&1 | tee $(REPORTS)/signoff.log || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(REPORTS)/signoff -j $(SIGNOFF_JOBS) 2>&1 | tee $(REPORTS)/signoff.log || status=1; \
 	checks=0; \
 	$(MAKE) -k checks 2>&1 | tee $(REPORTS)/checks.log || checks=1; \
 	echo "checks: make ended with status $$checks" | tee -a $(REPORTS)/checks.log; \
