@@ -429,6 +429,73 @@ writes its own simulation model of each macro (``models/``), because the
 All macros read synchronously: data appears after the clock edge that takes
 the address, and the wrappers register it once more.
 
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Each clock pin of a macro is driven by a clock gate (``hbf_clock_gate``) in
+its wrapper, enabled by the same port enable that drives the macro's
+``wen_in``, ``ren_in`` or ``ce_in``. The two macros of the FIFO and of the
+ring share their gates, so 13 gates drive the 16 clock pins. A macro does
+nothing at an edge with its port disabled, so the function is unchanged. The
+gates' test enable is tied low, and a memory therefore stays unclocked during
+scan shift, when its enables are held low.
+
+The memories' Liberty charges 1.345 pJ at every rising and every falling
+edge of a clock pin, whether or not the port is enabled. That is 3.01 mW a
+pin at 1.12 GHz, and 48.2 mW for the 16 pins. A gated pin draws it only in
+the cycles in which its port is enabled. The table gives those cycles in a
+frame of 128 cycles in the middle of the workload's line (one sample a
+frame, ``LANES = 2``), as the memory clock bench (``tests/unit/memclock``)
+counts them over 128 frames, and the clock-pin power at the typical corner.
+
+==================  ====  ==============  ===========  ===========  ===========
+port                pins  enabled cycles  ungated, mW  gated, mW    saving, mW
+==================  ====  ==============  ===========  ===========  ===========
+factor store write  4     40              12.05        3.77         8.29
+FIFO write          2     8               6.03         0.38         5.65
+FIFO read           2     8               6.03         0.38         5.65
+ring                2     50              6.03         2.35         3.67
+factor read, B      2     59.5            6.03         2.80         3.22
+factor read, A      2     78              6.03         3.67         2.35
+running sum, imag   1     56              3.01         1.32         1.69
+running sum, real   1     72              3.01         1.69         1.32
+total               16                    48.21        16.36        31.85
+==================  ====  ==============  ===========  ===========  ===========
+
+The factor stores' figures follow from the solver program. A window's
+program of 226 cycles reads port A in 156 cycles and port B in 119, and
+writes both copies in 44, and the converter's queue adds 36 writes. Each lane
+runs one window in two frames. The imaginary running-sum macro holds only the
+28 off-diagonal entries, so it is enabled in 56 cycles, against 72 for the
+real one. At the start of a line and during an output stall the ports are
+idle more often, so over a whole run the saving is a little larger. The
+gates' own power is about 0.01 mW each.
+
+Every gate enable is a same-cycle setup path from registers on ``clk`` to
+the gate, which must see its enable stable before the rising edge. Because a
+gate sits ahead of its macro on the clock tree, the enable has less time
+than the macro's own enable pin, by the gate's delay and the wire to the
+macro. ``scan_en`` enters every enable through one AND gate. It is constant
+in both timing modes, so that input is not timed there.
+
+==================  ==========================================================
+port                enable comes from
+==================  ==========================================================
+FIFO write          the ``port_valid`` register of the input stage
+FIFO read           ``issue``, through the FIFO count, the type flag that the
+                    read pointer selects and the frame start (about 13 levels
+                    in synthesis, the longest enable)
+ring                the ``ring_enable`` register of the sliding sum
+running sum         the ``sum_enable_re`` and ``sum_enable_im`` registers
+factor read         the program's control word register
+factor write        the control word's write enable, or the converter queue's
+                    count register when it is not zero
+==================  ==========================================================
+
+In shift mode the case analysis holds every memory gate closed, so no clock
+reaches the macros and the paths from their outputs to the read registers
+are not timed. They carry no data during shift.
+
 Timing of one window
 --------------------
 
@@ -470,7 +537,8 @@ before they are written. ``in_ready`` and ``out_valid`` are loaded from the
 synchronizer's second stage, one cycle ahead of the internal reset, so they
 are low in every cycle of the internal reset, its first included. Clock
 gates (``hbf_clock_gate``, the kit's integrated clock gate with its test
-enable on ``scan_en``) gate every register bank that has an enable.
+enable on ``scan_en``) gate every register bank that has an enable. The
+gates of the memory ports have their test enable tied low.
 
 Physical plan
 -------------
@@ -503,10 +571,24 @@ keeps the M7 spacing. The M9 straps are the block's power pins, fed from
 the chip's bumps as the integration notes place an instance. The rows beside
 each macro get an M5 strap pair of their own, because the core straps stop at
 the macro's halo. The clock tree is built for at most 60 ps of slew at the
-clock pins at the typical corner, with the macros' clock pins on the register
-tree. Its buffers are sized until the placement estimate reads at most 40 ps
-at the slow corner, because routed clock nets read up to 20 ps above that
-estimate, and each macro hangs on a net whose driver is within 40 um.
+clock pins at the typical corner. Its buffers are sized until the placement
+estimate reads at most 40 ps at the slow corner, because routed clock nets
+read up to 20 ps above that estimate. Each memory port's clock gate is then
+placed beside the macro clock pins that it serves and hung on the register
+tree, on a net whose driver is within 80 um, where the pins see the mean
+register arrival less a lead of 25 ps. The gate drives a buffer next to it,
+and the buffer the pins, because the largest gate of the kit gives 44 ps into
+one pin at the slow corner and 82 ps into the two pins of a pair.
+
+The lead follows from the memories' inputs, which ask for 50 ps of hold at
+every corner against about 30 ps of clock-to-output and wire at the fast
+corner. A lead of 25 ps at the slow corner is about 13 ps at the fast one,
+which leaves roughly one hold buffer an input with the 10 ps margin. The
+memory inputs still have over 130 ps of setup at the slow corner, and the read
+paths about 600 ps, so a larger lead would only move hold buffers from the
+inputs into timing margin that nothing needs. In the routed layout of run r19
+58 hold buffers stand in front of the memories' 1,154 inputs, against 150 in
+release 1.0.1.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
@@ -540,6 +622,29 @@ figure of the limits, 170,000, is a ceiling at twice the estimate rather
 than a size, because synthesis settings alone move the count by half, and
 the sign-off size check allows 1.5 times it.
 
+A third of the placed cells are buffers and inverters. Their names tell
+which step of the flow added them:
+
+=========================  ==============  ==============  ======================================
+added by                   release 1.0.1   release 1.1     purpose
+=========================  ==============  ==============  ======================================
+synthesis                  15,340          15,552          15,214 and 15,412 of them inverters,
+                                                           most on the scan flops' QN outputs
+hold repair                14,233          11,773          mostly on the scan path into SI
+clock tree                 1,211           827             the register tree and memory branches
+repair of slew and timing  2,525           2,113           long nets and critical paths
+``scan_en`` tree           841             763             the scan enable's buffer tree
+=========================  ==============  ==============  ======================================
+
+The scan flop of the kit (``SDFH``) has only an inverted output, so
+synthesis keeps the register's polarity with an inverter behind each flop
+that needs it, which the equivalence proof relies on. The hold buffers sit
+mostly on the chains, where one flop's output feeds the next one's scan input
+through a short wire and the scan input asks for more hold than the flop's
+clock-to-output gives. They are needed for shift at the margin below. Only
+58 of them stand in front of the memories, so the memory clock lead saves
+little there.
+
 Hold is repaired to a margin of 10 ps at every corner. Flat timing of a chip
 that holds the block has read hold 4 to 6 ps worse inside a block than the
 block timed alone, and the flow's figures agree with sign-off's to about a
@@ -555,10 +660,19 @@ included, taps and fillers aside).
 RTL freeze
 ----------
 
-The RTL as last changed in commit a889ccf is frozen, after the first full
+The RTL as last changed in commit a889ccf was frozen, after the first full
 pass (run r08) closed setup and hold in both modes at every corner with no
 RTL change called for. The outline that the 63% starting utilization gives for this
 RTL is a die of 214.272 x 133.920 um (28,695 um2) around a core of 209.952 x
 129.600 um (27,210 um2), which can now join the limits. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded
 with it.
+
+The RTL was changed after the freeze to gate the memories' clocks (section
+Memory clock gating). The reason is the sign-off power report of release
+1.0, which gives 118.1 mW on the workload at the typical corner. The
+memories take 75.7 mW of it: 26.0 mW are the fixed figures of the limits
+for each macro, and 49.7 mW come from the memories' Liberty, almost all of
+it at their clock pins, which are charged at every edge whether or not a
+port is enabled. The change adds 13 clock gates and leaves every register
+as it was.
