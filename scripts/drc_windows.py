@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import json
 import os
 import re
 import sys
@@ -63,6 +64,8 @@ def window_tile(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="NAME=FOLDER of a sign-off run with a drc folder")
+    parser.add_argument("--def", dest="def_path", help="the layout's DEF, to give each window left its share under macros")
+    parser.add_argument("--lef", default="/opt/orfs/flow/platforms/asap7/lef", help="folder of the macros' LEF")
     args = parser.parse_args()
 
     covered = {}
@@ -81,7 +84,14 @@ def main():
         new = tiles - set(covered)
         for tile in tiles:
             covered.setdefault(tile, name)
-        say(f"{name}: {len(tiles)} windows, {len(new)} new, {len(covered)} of {COLUMNS * ROWS} so far")
+        try:
+            with open(os.path.join(folder, "report.json")) as report:
+                drc = json.load(report)["checks"]["drc"]
+            judged = drc["figures"]["drc_violations"]["value"]
+        except (OSError, KeyError, ValueError) as error:
+            fail(f"{name}: no drc result in {folder}/report.json ({error})")
+        say(f"{name}: drc {drc['status']}, {judged} judged markers, {len(tiles)} windows, {len(new)} new, "
+            f"{len(covered)} of {COLUMNS * ROWS} so far")
         print(f"windows {name}: " + " ".join(f"{column}.{row}" for column, row in sorted(tiles)))
 
     missing = [(column, row) for row in range(ROWS) for column in range(COLUMNS)
@@ -89,7 +99,49 @@ def main():
     say(f"{len(covered)} of {COLUMNS * ROWS} windows checked, {len(missing)} left")
     if missing:
         print("left: " + " ".join(f"{column}.{row}" for column, row in missing))
+    if missing and args.def_path:
+        for column, row, share in macro_shares(args.def_path, args.lef, missing):
+            print(f"left {column}.{row}: {share:.0%} under macros")
 
+
+def macro_shares(def_path, lef_folder, tiles):
+    """Share of each window's area that the layout's macros cover, from the DEF and their LEF."""
+    sizes = {}
+    macros = db.Region()
+    units = None
+    die = None
+    with open(def_path) as layout:
+        for line in layout:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                die = db.Box(int(words[2]), int(words[3]), int(words[6]), int(words[7]))
+            elif len(words) > 8 and words[0] == "-" and words[2].startswith("fake") and "(" in words:
+                master = words[2]
+                if master not in sizes:
+                    with open(os.path.join(lef_folder, f"{master}.lef")) as lef:
+                        size = re.search(r"SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", lef.read())
+                    if not size:
+                        fail(f"no SIZE for {master} in {lef_folder}")
+                    sizes[master] = (float(size.group(1)), float(size.group(2)))
+                at = words.index("(")
+                x, y = int(words[at + 1]), int(words[at + 2])
+                width, height = sizes[master]
+                if words[at + 4] not in ("N", "S", "FN", "FS"):
+                    width, height = height, width
+                macros.insert(db.Box(x, y, x + round(width * units), y + round(height * units)))
+    if units is None or die is None or macros.is_empty():
+        fail(f"{def_path} gives no units, die or macros")
+    macros.merge()
+    width = die.width() / COLUMNS
+    height = die.height() / ROWS
+    shares = []
+    for column, row in tiles:
+        window = db.Region(db.Box(round(column * width), round(row * height),
+                                  round((column + 1) * width), round((row + 1) * height)))
+        shares.append((column, row, (window & macros).area() / window.area()))
+    return shares
 
 if __name__ == "__main__":
     main()
