@@ -35,7 +35,8 @@ foreach iterm [$clock_net getITerms] {
 puts "cts: [dict size $memory_gates] memory clock gates taken off the clock"
 
 # register tree
-clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew
+clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew \
+  -distance_between_buffers $clock_buffer_distance
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -121,6 +122,23 @@ proc net_distance {net x y} {
     }
   }
   return $nearest
+}
+
+# Give the worst slew at the slow corner on a net of the tree and at its driver's input, which a
+# gate hung on the net must not push past the feed limit.
+proc feed_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pins [list [get_pins [get_full_name [get_cells [$inst getName]]]/[[$iterm getMTerm] getName]]]
+    if {[$iterm isOutputSignal]} {
+      lappend pins [get_pins [get_full_name [get_cells [$inst getName]]]/A]
+    }
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
 }
 
 # Size a memory clock branch, the buffer up its ladder until the macro clock pins read at most
@@ -223,20 +241,35 @@ dict for {gate macro_pins} $memory_gates {
   set probe_iterm [lindex $macro_pins 0]
   set probe [get_pins "[get_full_name [get_cells [[$probe_iterm getInst] getName]]]/[[$probe_iterm getMTerm] getName]"]
   set best {}
+  set crowded 0
+  set calmest {}
   foreach candidate [lrange $ranked 0 [expr {$macro_clock_candidates - 1}]] {
     set feed_net [lindex $candidate 1]
     [$gate findITerm CLK] connect $feed_net
     estimate_parasitics -placement
     set offset [expr {[clock_arrival $probe slow] - $target}]
+    set slew [feed_slew $feed_net]
+    [$gate findITerm CLK] disconnect
+    if {![llength $calmest] || $slew < [lindex $calmest 0]} {
+      set calmest [list $slew $offset $feed_net]
+    }
+    if {$slew > $memory_feed_slew} {
+      incr crowded
+      continue
+    }
     if {![llength $best] || abs($offset) < abs([lindex $best 0])} {
       set best [list $offset $feed_net]
     }
-    [$gate findITerm CLK] disconnect
+  }
+  if {![llength $best]} {
+    puts [format "cts: every feed in reach of %s reads over %.0f ps with the gate on it, the calmest %.1f ps" \
+      [$gate getName] $memory_feed_slew [lindex $calmest 0]]
+    set best [lrange $calmest 1 2]
   }
   [$gate findITerm CLK] connect [lindex $best 1]
-  puts [format "cts: %s (%s, %s, %d macro clock pins) on %s, %+.1f ps from the target" [$gate getName] \
-    [[$gate getMaster] getName] [[$buffer getMaster] getName] [llength $macro_pins] \
-    [[lindex $best 1] getName] [lindex $best 0]]
+  puts [format "cts: %s (%s, %s, %d macro clock pins) on %s, %+.1f ps from the target, %d feeds too slow" \
+    [$gate getName] [[$gate getMaster] getName] [[$buffer getMaster] getName] [llength $macro_pins] \
+    [[lindex $best 1] getName] [lindex $best 0] $crowded]
 }
 size_tree_buffers "memory branches hung"
 global_connect

@@ -109,6 +109,9 @@ set routing_adjustment 0.25
 set clock_max_slew 60
 set clock_max_skew 30
 set clock_wire_layer M5
+# Buffer the tree's long wires, because a trunk net of 90 um from a BUFx24, which no sizing can
+# mend, read 73 ps at TT after routing.
+set clock_buffer_distance 50
 # Size the tree's buffers up until the placement estimate reads at most this slew at the slow
 # corner. The routed tree read up to 20 ps above the estimate at its longest nets, and TT reads
 # 1.3 times faster than SS, so 40 ps keeps the routed tree under 60 ps at TT.
@@ -129,6 +132,11 @@ set macro_clock_candidates 12
 # lets the later branches of the tree reach the target.
 set macro_clock_reach 80
 set memory_branch_delay 55
+# A feed net must read at most this slew at the slow corner with the gate on it, in the placement
+# estimate. Routed nets read up to 20 ps more, and TT 1.3 times less than SS, so 50 ps keeps the
+# routed tree under 60 ps at TT. Five gates on one trunk net, with no such bound, brought 75 ps at
+# TT to a tree buffer's input.
+set memory_feed_slew 50
 set macro_wire_delay 1.0
 set setup_margin 0
 # Hold is repaired to 10 ps, the 4 to 6 ps that flat timing at the chip reads worse inside a block
