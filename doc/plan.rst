@@ -571,12 +571,13 @@ keeps the M7 spacing. The M9 straps are the block's power pins, fed from
 the chip's bumps as the integration notes place an instance. The rows beside
 each macro get an M5 strap pair of their own, because the core straps stop at
 the macro's halo. The clock tree is built for at most 60 ps of slew at the
-clock pins at the typical corner. Its buffers are sized until the placement
-estimate reads at most 40 ps at the slow corner, because routed clock nets
-read up to 20 ps above that estimate. Each memory port's clock gate is then
-placed beside the macro clock pins that it serves and hung on the register
-tree, on a net whose driver is within 80 um, where the pins see the mean
-register arrival less a lead of 25 ps. The gate drives a buffer next to it,
+clock pins at the typical corner. Its wires get a buffer every 50 um, and its
+buffers are sized until the placement estimate reads at most 40 ps at the
+slow corner, because routed clock nets read up to 20 ps above that estimate.
+Each memory port's clock gate is then placed beside the macro clock pins that
+it serves and hung on the register tree, on a net whose driver is within
+80 um and which reads at most 50 ps with the gate on it, where the pins see
+the mean register arrival less a lead of 25 ps. The gate drives a buffer next to it,
 and the buffer the pins, because the largest gate of the kit gives 44 ps into
 one pin at the slow corner and 82 ps into the two pins of a pair.
 
@@ -600,6 +601,9 @@ a core of (13,690 + 3,719) / 0.63 = 27,633 um2. The die keeps a margin of
 rounds the core height to whole groups of eight rows so that the north-edge
 macros' pins stay on the M4 tracks. That gives a core of 209.952 x 129.600 um
 (27,210 um2, 64.0% at the floorplan) inside a die of 214.272 x 133.920 um.
+The outline is frozen with the RTL. The memory clock gates of release 1.1
+added 27 um2 of cells, which the same sizing would have rounded up to a
+group of rows more, so the floorplan keeps the frozen core (64.1%).
 
 Of the 892.8 ps period, the setup uncertainty takes 27 ps and the 5% late
 derate about 40 ps of a full stage. After about 60 ps of clock-to-output and

@@ -10,7 +10,7 @@ charges at every edge, enabled or not. Synthesis keeps all 204 clock gates
 unit benches and a new memory clock bench (``tests/unit/memclock``) pass on the
 RTL; the new bench fails when one gate's enable is tied high.
 
-Four layouts were built from the same netlist, each through the hand-off
+Six layouts were built from the same netlist, each through the hand-off
 views with 8 threads. Slacks are the flow's own, after routing.
 
 =====================================  ==========  ==========  ===================  ======================
@@ -19,7 +19,9 @@ layout                                 setup, SS   hold, FF    memory clocks, SS
 1. gate sized alone, up to ICGx8DC     +15.7 ps    +10.5 ps    -78.6 to +1.3 ps     ladder ran out
 2. gate and buffer, feeds within 40 um +21.5 ps    +11.2 ps    -27.7 to +34.1 ps    late feeds only
 3. gate and buffer, feeds within 80 um +16.1 ps    +11.2 ps    -33.0 to +5.2 ps     die 29,628 um2
-4. as 3, outline frozen                +13.3 ps    +11.4 ps    -43.3 to -20.6 ps    release candidate
+4. as 3, outline frozen                +13.3 ps    +11.4 ps    -43.3 to -20.6 ps    tree slew 74.7 ps, TT
+5. as 4, feeds at most 50 ps           +5.2 ps     +11.9 ps    not read             tree slew 72.8 ps, TT
+6. as 5, tree wires buffered at 50 um  +14.5 ps    +10.1 ps    -26.4 to +2.6 ps     released as 1.1
 =====================================  ==========  ==========  ===================  ======================
 
 Memory clock arrivals are against the mean register arrival; the target is
@@ -52,6 +54,23 @@ outline was frozen with the RTL, so the floorplan now keeps the frozen core
 of 3,888 sites by 480 rows and only reports what the netlist would ask for.
 Layout 4 has the released die, 64.1% utilization at the floorplan, and
 closes as before. That run's ``runs/signoff.csv`` was not kept.
+
+The first whole run of layout 4 from a clean checkout passed the sign-off
+command, but the project's clock-tree slew check failed at TT::
+
+  check_clock_slew: func TT: 19625 clock pins, worst 74.7 ps at clkbuf_3_6__f_clk/A
+  check_clock_slew: FAIL func TT: 5 of 19625 clock pins over 60 ps
+
+Five memory gates hung on one trunk net (``clknet_3_5_0_clk``), which spanned
+both solver lanes, and its clock gates' pins read 63 ps at TT. Layout 5 takes a
+feed only if it reads at most 50 ps at the slow corner with the gate on it
+(the placement estimate, which routing raises by up to 20 ps). That spread
+the gates, but the worst pin stayed: the tree builder had made a trunk net of
+about 90 um from a ``BUFx24`` (``clknet_1_0__f_clk``), which no sizing can
+mend, and it read 72.8 ps at TT. Layout 6 has the tree builder buffer its
+wires every 50 um. Its worst clock pin reads 42.4 ps at TT and 57.5 ps at SS,
+against 55.0 and 62.7 ps in release 1.0.1, and setup and hold close as
+before.
 
 Power on the workload at TT, from the sign-off power check of layout 3
 (``scripts/power_by_class.py`` on its instance report; the rest of the total
