@@ -2,17 +2,17 @@ name,figure,value
 helicon_bf,bench_cycles,33492
 helicon_bf,bench_output_interval_cycles,128
 helicon_bf,bench_window_latency_cycles,432
-helicon_bf,cell_area_um2,15436.8
+helicon_bf,cell_area_um2,15219.1
 helicon_bf,core_area_um2,27209.8
 helicon_bf,die_area_um2,28695.3
 helicon_bf,excepted_endpoints,4
 helicon_bf,exceptions,6
-helicon_bf,hold_slack_ns,0.010125
+helicon_bf,hold_slack_ns,0.009768
 helicon_bf,latency_over_five_intervals_cycles,-208
 helicon_bf,max_delays_ns,0.8928
 helicon_bf,period_ns,0.8928
-helicon_bf,power_mw,118.053
-helicon_bf,setup_slack_ns,0.022584
-helicon_bf,synth_cells,82726
-helicon_bf,timed_endpoints,73012
-helicon_bf,wire_length_um,522546
+helicon_bf,power_mw,85.9298
+helicon_bf,setup_slack_ns,0.020289
+helicon_bf,synth_cells,83143
+helicon_bf,timed_endpoints,71701
+helicon_bf,wire_length_um,513284
