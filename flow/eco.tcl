@@ -21,6 +21,10 @@ read_spef $build/eco/${design}_$mode.spef
 set before [worst_slack -min]
 puts [format "eco: %s FF before repair, hold WNS %.1f ps" $mode $before]
 
+# The last repair aims 2 ps over the hold margin. Sign-off read hold at FF 0.3 ps worse than the
+# flow's own timing did on the first layout of release 1.1 (+9.8 against +10.1 ps).
+set hold_margin [expr {$hold_margin + 2}]
+
 # the tools' own repair on extracted wires, rerouting what it changes
 set cells_before [llength [$block getInsts]]
 run_hooks ECO_HOOKS
