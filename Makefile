@@ -12,6 +12,7 @@ include tests/unit/cov.mk
 include tests/unit/solver.mk
 include tests/unit/memclock.mk
 include tb/tb.mk
+include tests/unit/gateduty.mk
 include scripts/checks.mk
 include tests/mutants/mutants.mk
 
