@@ -162,3 +162,5 @@ Records
   ``--release``.
 - r17_release_1_0_1.rst: release 1.0.1, the abstract, Liberty area and
   netlists that a chip flow loads, SIGNOFF PASS with ``--release``.
+- r21_register_clock_duty.rst: how often each register bank's clock gate
+  opens against how often its data changes, on the workload.
