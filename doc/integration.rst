@@ -137,15 +137,17 @@ Clock and reset
 
 ``clk`` is the only clock, at 892.8 ps (1.12 GHz). The block's clock tree
 gives its registers these mean arrivals after the ``clk`` pin, which is the
-latency that your tree should allow for at the pin:
+latency that your tree should allow for at the pin. They are timed on the
+final layout with each corner's SPEF and without a driving cell on ``clk``,
+as the timing models are written (release 1.1, run r20):
 
-======  ===================
-corner  mean clock arrival
-======  ===================
-SS      246.6 ps
-TT      188.8 ps
-FF      155.6 ps
-======  ===================
+======  ===================  ===================
+corner  mean clock arrival   registers
+======  ===================  ===================
+SS      224.6 ps             211.4 to 243.7 ps
+TT      170.1 ps             159.2 to 183.0 ps
+FF      139.3 ps             129.9 to 149.1 ps
+======  ===================  ===================
 
 The port budgets count from that mean arrival. An input of the input stream
 must arrive no later than 360 ps after the clock edge at the block's

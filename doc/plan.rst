@@ -540,6 +540,18 @@ gates (``hbf_clock_gate``, the kit's integrated clock gate with its test
 enable on ``scan_en``) gate every register bank that has an enable. The
 gates of the memory ports have their test enable tied low.
 
+The register clock gates open in 3.3% of the workload's cycles, weighted by
+the 11,262 flops behind them, and 97% of the flop-cycles that they clock
+change the bank (run r21, ``make gate-duty``). The loads that change nothing
+are repeated reads of one factor-store address by the solver program, the
+old-term slots 4 and 5 at the last ring word, which holds a single term, and
+the running-sum reads of a line's first frame, which the adder discards.
+Gating these banks exactly on a change would save at most 0.024 mW of the
+15.41 mW of the registers, because the 6,513 registers without a gate draw
+almost all of it, so the enables are kept as they are. Leaving a factor-store
+port idle for a repeated address would also keep its macro clock off, about
+0.48 mW on the memories' Liberty, and is not done either.
+
 Physical plan
 -------------
 
@@ -587,9 +599,9 @@ corner. A lead of 25 ps at the slow corner is about 13 ps at the fast one,
 which leaves roughly one hold buffer an input with the 10 ps margin. The
 memory inputs still have over 130 ps of setup at the slow corner, and the read
 paths about 600 ps, so a larger lead would only move hold buffers from the
-inputs into timing margin that nothing needs. In the routed layout of run r19
-58 hold buffers stand in front of the memories' 1,154 inputs, against 150 in
-release 1.0.1.
+inputs into timing margin that nothing needs. In the routed layout of release
+1.1 (run r20) 76 hold buffers stand in front of the memories' 1,154 inputs,
+against 150 in release 1.0.1.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
@@ -632,12 +644,12 @@ which step of the flow added them:
 =========================  ==============  ==============  ======================================
 added by                   release 1.0.1   release 1.1     purpose
 =========================  ==============  ==============  ======================================
-synthesis                  15,340          15,552          15,214 and 15,412 of them inverters,
+synthesis                  15,341          15,591          15,214 and 15,419 of them inverters,
                                                            most on the scan flops' QN outputs
-hold repair                14,233          11,773          mostly on the scan path into SI
-clock tree                 1,211           827             the register tree and memory branches
-repair of slew and timing  2,525           2,113           long nets and critical paths
-``scan_en`` tree           841             763             the scan enable's buffer tree
+hold repair                14,233          13,028          mostly on the scan path into SI
+clock tree                 1,211           1,033           the register tree and memory branches
+repair of slew and timing  2,525           2,249           long nets, critical paths and ports
+``scan_en`` tree           841             744             the scan enable's buffer tree
 =========================  ==============  ==============  ======================================
 
 The scan flop of the kit (``SDFH``) has only an inverted output, so
@@ -646,8 +658,10 @@ that needs it, which the equivalence proof relies on. The hold buffers sit
 mostly on the chains, where one flop's output feeds the next one's scan input
 through a short wire and the scan input asks for more hold than the flop's
 clock-to-output gives. They are needed for shift at the margin below. Only
-58 of them stand in front of the memories, so the memory clock lead saves
-little there.
+76 of them stand in front of the memories, so the memory clock lead saves
+little there. The counts are taken from the instance names in the final
+DEF of each release (``hold``, ``clkbuf``, ``rebuffer``, ``input``,
+``output``, ``scan``, and synthesis's numbered names).
 
 Hold is repaired to a margin of 10 ps at every corner. Flat timing of a chip
 that holds the block has read hold 4 to 6 ps worse inside a block than the
@@ -655,7 +669,9 @@ block timed alone, and the flow's figures agree with sign-off's to about a
 picosecond, so 10 ps leaves the chip that room and covers the reroute after
 the last repair. The last hold repair runs with the fast corner alone,
 because port budgets chosen with both corners loaded can sit several
-picoseconds off the fast corner's (run r12).
+picoseconds off the fast corner's (run r12). It aims 2 ps over the margin,
+because sign-off read hold at the fast corner 0.3 ps worse than the flow on
+the first layout of release 1.1 (+9.8 against +10.1 ps, run r19).
 
 The SLVT share counts the standard cells of the final layout with an SLVT
 master, against all of its standard cells (buffers, hold and clock-tree cells
