@@ -104,7 +104,7 @@ workload's configuration, which equals the reset values.
 Estimate
 --------
 
-The sign-off power report of the current layout gives 15.41 mW to the 17,775
+The sign-off power report of release 1.1 (run r20) gives 15.41 mW to the 17,775
 registers on the workload at TT, and 0.21 mW to the 204 clock gates. The
 estimate assumes that a register's clock pin draws the same energy at every
 edge that it sees, whether its data holds or changes, and that the 15.41 mW
@@ -175,19 +175,8 @@ Not measured
 - Cycles in reset are not counted, so ``u_shadow`` and ``u_line`` loads of
   the reset values are left out.
 
-For the specification
----------------------
+Conclusion
+----------
 
-Proposed paragraph for the section on the register clock gates:
-
-  The register clock gates open in 3.3% of the cycles of the workload,
-  weighted by the 11,262 flops behind them, and 97% of the flop-cycles they
-  clock change the bank. The loads that change nothing are repeated reads of one factor-store
-  address by the solver program, the old-term slots 4 and 5 at the last ring
-  word, which holds a single term, and the running-sum reads of a line's first
-  frame, which the adder discards. Gating these banks exactly on a change would
-  save at most 0.024 mW of the 15.41 mW of the registers, because the 6,513
-  registers without a gate draw almost all of it, so a narrower enable is
-  not worth its logic. Leaving the factor-store port idle for a repeated address would
-  also keep the macros' clocks off, about 0.48 mW on their Liberty. You can
-  repeat the count with ``make gate-duty`` (run r21).
+The enables stay as they are. The specification gives the result in its
+section Reset and clocking.
