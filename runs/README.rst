@@ -136,6 +136,42 @@ The records below the table give the cause and the fix of each.
      - 0
      - 0 router, 0 deck
      - 15,437
+   * - r18 DRC with further seeds on the 1.0.1 layout
+     - 1f34656
+     - GDS, sign-off DRC only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged markers, 281 of 308 windows
+     - 15,437
+   * - r19 memory clock gating, six layouts
+     - 49be990
+     - GDS, views, whole sign-off (layouts 3 and 4)
+     - +14.5 (flow, layout 6)
+     - 0
+     - +10.1 (flow, FF)
+     - 0
+     - 0 router
+     - 15,219
+   * - r20 release 1.1 from a clean checkout
+     - 15df44f
+     - GDS, views, release sign-off, checks
+     - +20.3 (SS)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 15,333
+   * - r21 register clock gate duty on the workload
+     - e52d924
+     - RTL simulation
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records
 -------
@@ -162,5 +198,11 @@ Records
   ``--release``.
 - r17_release_1_0_1.rst: release 1.0.1, the abstract, Liberty area and
   netlists that a chip flow loads, SIGNOFF PASS with ``--release``.
+- r18_drc_windows.rst: the sign-off DRC with further seeds over the windows
+  of release 1.0.1's layout, and the windows left unchecked.
+- r19_memory_clock_gating.rst: the memory clock gates, six layouts and the
+  clock tree's feed and wire rules.
+- r20_release_1_1.rst: release 1.1, the memory clock gating and power by
+  class, SIGNOFF PASS with ``--release``.
 - r21_register_clock_duty.rst: how often each register bank's clock gate
   opens against how often its data changes, on the workload.

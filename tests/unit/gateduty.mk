@@ -5,7 +5,7 @@ GATE_DUTY_BUILD   ?= build/gateduty
 GATE_DUTY_THREADS ?= 3
 GATE_DUTY_RUN     ?= +test=workload
 
-# register power and count of the current layout's sign-off power report, workload at TT
+# register power and count of release 1.1's sign-off power report (run r20), workload at TT
 GATE_DUTY_REGISTER_MW ?= 15.41
 GATE_DUTY_REGISTERS   ?= 17775
 
