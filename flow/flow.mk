@@ -20,7 +20,7 @@ synth_inputs = tools/synth.tcl tools/tools.mk $(RTL_FILES) $(SDC_FILES)
 floorplan_inputs = flow/floorplan.tcl flow/settings.tcl $(BUILD)/synth/$(DESIGN).v
 pdn_inputs = flow/pdn.tcl flow/settings.tcl $(BUILD)/floorplan/$(DESIGN).odb
 scan_inputs = flow/scan.tcl flow/settings.tcl $(BUILD)/pdn/$(DESIGN).odb
-place_inputs = flow/place.tcl flow/settings.tcl $(BUILD)/scan/$(DESIGN).odb $(SDC_FILES) $(PLACE_HOOKS)
+place_inputs = flow/place.tcl flow/spares.tcl flow/settings.tcl $(BUILD)/scan/$(DESIGN).odb $(SDC_FILES) $(PLACE_HOOKS)
 cts_inputs = flow/cts.tcl flow/settings.tcl $(BUILD)/place/$(DESIGN).odb $(SDC_FILES)
 route_inputs = flow/route.tcl flow/settings.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC_FILES) $(ROUTE_HOOKS)
 eco_inputs = flow/eco.tcl flow/settings.tcl $(BUILD)/route/$(DESIGN).odb $(SDC_FILES) $(ECO_HOOKS)
@@ -60,8 +60,8 @@ image: $(BUILD)/place/$(DESIGN).png $(BUILD)/final/$(DESIGN).png
 $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb scripts/layout_image.tcl
 	DEF_FILE=$(BUILD)/$*/$(DESIGN).def IMAGE_FILE=$@.full.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -exit scripts/layout_image.tcl
-	convert $@.full.png -colors 64 -strip $@
-	rm $@.full.png
+	convert $@.full.png -stroke white -fill none -strokewidth 2 -draw "$$(cat $@.full.png.mvg)" -colors 64 -strip $@
+	rm $@.full.png $@.full.png.mvg
 
 # floorplan targets, held against the placed design and its scan chains
 check_floorplan: $(BUILD)/place/$(DESIGN).odb

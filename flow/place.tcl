@@ -15,6 +15,9 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $routability_target -incremental \
   -density $place_density
 
+# spare cell clusters, placed before legalization
+source flow/spares.tcl
+
 # repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design

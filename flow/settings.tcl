@@ -105,6 +105,15 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
 
+# spare cells, a cluster at each point of a grid over the standard-cell area away from the
+# macros and their channels
+set spare_prefix spare_
+set spare_grid {10 6}
+set spare_mix {NAND2x1 3 NOR2x1 2 INVx1 4 AOI21x1 1 OAI21x1 1 AO22x1 1 XOR2x1 1 BUFx2 1 DFFHQNx1 1}
+set spare_tie TIELOx1
+set spare_keepout 4.0
+set spare_reach 40.0
+
 # clock tree, in ps
 set clock_max_slew 60
 set clock_max_skew 30

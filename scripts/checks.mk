@@ -31,16 +31,20 @@ CELL_MODELS = $(CHECKS_BUILD)/cells/cells.f
 
 .PHONY: checks check_vt_share check_utilization check_accumulator_slack check_clock_slew \
         check_scan_shift check_reset check_equiv layout_netlist check_lef_tracks check_liberty_ports \
-        check_flat_timing
+        check_flat_timing check_spares
 
 checks: check_vt_share check_utilization check_accumulator_slack check_clock_slew \
-        check_scan_shift check_reset check_equiv check_lef_tracks check_liberty_ports check_flat_timing
+        check_scan_shift check_reset check_equiv check_lef_tracks check_liberty_ports check_flat_timing \
+        check_spares
 
 check_vt_share:
 	$(PYTHON) scripts/check_vt_share.py $(LAYOUT_DEF)
 
 check_utilization:
 	$(PYTHON) scripts/check_utilization.py $(LAYOUT_DEF) $(FLOORPLAN_DEF)
+
+check_spares:
+	$(PYTHON) scripts/check_spares.py $(LAYOUT_DEF) flow/settings.tcl
 
 check_accumulator_slack:
 	$(timing_command_given)

@@ -109,7 +109,35 @@ foreach side {west east} {
   puts "layout_image: $pins pins on the $side edge"
 }
 
+# Outline each spare cluster in white, drawn on the picture afterwards, since the units take
+# every highlight colour. The outlines go to a file of drawing primitives beside the picture, in
+# its pixels.
 set frame 8.0
+set scale [expr {$width / (([$die dx] / double($dbu)) + 2 * $frame)}]
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_c[0-9]+_r[0-9]+)_} [$inst getName] -> cluster]} continue
+  set box [$inst getBBox]
+  if {[dict exists $clusters $cluster]} {
+    lassign [dict get $clusters $cluster] x0 y0 x1 y1
+    dict set clusters $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  } else {
+    dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set drawing [open $image_file.mvg w]
+dict for {cluster box} $clusters {
+  lassign $box x0 y0 x1 y1
+  set left [expr {(($x0 - [$die xMin]) / double($dbu) + $frame - 1.0) * $scale}]
+  set right [expr {(($x1 - [$die xMin]) / double($dbu) + $frame + 1.0) * $scale}]
+  set top [expr {(([$die yMax] - $y1) / double($dbu) + $frame - 1.0) * $scale}]
+  set bottom [expr {(([$die yMax] - $y0) / double($dbu) + $frame + 1.0) * $scale}]
+  puts $drawing [format "rectangle %.0f,%.0f %.0f,%.0f" $left $top $right $bottom]
+}
+close $drawing
+puts "layout_image: [dict size $clusters] spare clusters outlined in $image_file.mvg"
+
 gui::save_image $image_file \
   [expr {[$die xMin] / double($dbu) - $frame}] [expr {[$die yMin] / double($dbu) - $frame}] \
   [expr {[$die xMax] / double($dbu) + $frame}] [expr {[$die yMax] / double($dbu) + $frame}] \

@@ -107,6 +107,14 @@ command = "make check_flat_timing FLAT_CORNERS=SS"
 says = "have no Liberty cell and stay black boxes"
 needs = ["build/helicon_bf/handoff/helicon_bf.v", "build/helicon_bf/handoff/helicon_bf_SS.spef"]
 
+# Spare cells, one cluster taken out of the final layout
+[[fault]]
+name = "missing_spare_cluster"
+build = "python3 tests/faults/remove_spare_cluster.py"
+command = "make check_spares"
+says = "farther than 40.0 um from some logic"
+needs = ["build/helicon_bf/final/helicon_bf.def"]
+
 # Power on the workload at TT, the bound of release 1.1
 [[goal]]
 figure = "power_mw"
