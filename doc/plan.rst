@@ -677,6 +677,91 @@ The SLVT share counts the standard cells of the final layout with an SLVT
 master, against all of its standard cells (buffers, hold and clock-tree cells
 included, taps and fillers aside).
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a small logic change after tape-out be made in the metal
+layers alone. They are placed in clusters on a regular grid over the
+standard-cell area, and each cluster holds the same mix. The mix follows
+from the small changes that the block could need:
+
+===============  =====  ======================================================
+cell             count  used for
+===============  =====  ======================================================
+``NAND2x1``      3      decodes, and an OR of two inverted terms
+``NOR2x1``       2      decodes, and an AND of two inverted terms
+``INVx1``        4      polarity, a reset value (one at D and one at Q)
+``AOI21x1``      1      a qualifier merged into a term, such as a handshake
+``OAI21x1``      1      the same with the other polarity
+``AO22x1``       1      a 2:1 multiplexer, with an ``INVx1`` for the select
+``XOR2x1``       1      a parity or a conditional inversion
+``BUFx2``        1      a repeater for a patched net that runs far
+``DFFHQNx1``     1      a new state bit, such as a status flag or a
+                        handshake stage
+===============  =====  ======================================================
+
+The kit has no 2:1 multiplexer, so ``AO22x1`` serves with the select and its
+inverse. A change of a configuration decode (for example a class of a field
+that must select a constant for a few register bits) takes two to four gates
+where the netlist already has the field's terms, and up to about 15 where it
+must decode an 8-bit field afresh. A handshake or a status bit takes a flop
+and two or three gates, and a reset value two inverters a bit. One cluster
+therefore serves any one of these changes, and a larger decode takes the
+cells of two or three neighbouring clusters. The gates are of size x1, which
+keeps a cluster small and drives the patched nets below within the kit's
+slew limits. ``BUFx2`` repowers a net that must reach beyond a cluster.
+
+Every spare input in a cluster is tied low by one ``TIELOx1``, and the
+outputs are left open. The gates and tie cells are marked ``dont_touch``, so
+that no repair sizes, moves or removes them. The spare flop is clocked from
+the tree from the start: its clock pin is joined to ``clk`` before the tree
+is built, so the tree balances it with the other registers and an ECO
+never has to add a load to a routed clock net. Its D input is tied low, so
+it has no data path and needs no hold buffer. The flop is not marked
+``dont_touch``, because the tree builder cannot connect a flop that is.
+Every spare is named ``spare_c<column>_r<row>_<kind>_<index>``, and the tie
+cell and its net ``spare_c<column>_r<row>_tie`` and
+``spare_c<column>_r<row>_tie_net``, so that an ECO script and the reports
+find them by name.
+
+The spacing follows from the delay of a patched net at the slow corner. A
+patch enters a cluster on a net from the logic and leaves it on a net to
+the logic, and each of those nets is as long as the distance from that logic
+to the cluster. At SS, a spare ``NAND2x1`` driving a net of ``L`` um with an
+``INVx1`` at its end takes:
+
+=======  ========  ========
+L (um)   delay     slew
+=======  ========  ========
+20       41 ps     61 ps
+40       67 ps     104 ps
+60       93 ps     147 ps
+80       120 ps    191 ps
+=======  ========  ========
+
+A bound of 40 um from every logic cell to the nearest spare of each kind
+keeps each such net under 70 ps and about 100 ps of slew, so a patch of
+three gates adds at most about 200 ps to the path that it changes, a
+quarter of the period. The grid has 10 columns and 6 rows over the core,
+with a pitch of 21.0 x 21.6 um, which puts every point of the open rows
+within 21.3 um of a grid point. A grid point that falls on a macro, on a
+channel in front of a macro's pins, or within 4 um of either is moved to the
+nearest clear spot within three quarters of a pitch, and dropped if there is
+none, because the hold buffers and port logic in and beside the channels
+would otherwise be the cells farthest from a spare. That gives 56 clusters,
+840 spare cells and 56 tie cells.
+
+A cluster takes 1.60 um2 (5.78 um of row in two rows), so the clusters take
+90 um2, 0.3% of the core, against the 8,000 um2 or so that the frozen core
+leaves free at 70% routed utilization. The outline stays as frozen.
+
+``make check_spares`` reads the final DEF and gives, for each kind, the
+number of free spares (inputs on their cluster's tie net, outputs open) and
+the largest distance from any logic cell to the nearest one, and fails when
+a kind is missing, a cluster lacks part of its mix, or a distance passes
+the bound. It measures Manhattan distance between placement origins, so it
+can be off by a cell's width.
+
 RTL freeze
 ----------
 
