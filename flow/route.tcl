@@ -101,7 +101,14 @@ foreach corner [dict keys $corner_process] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+
+# Repair setup on the global routes only where a corner misses the margin. Otherwise the repair
+# resizes the whole design from paths that already meet: in release 1.1 it took 8 SLVT full
+# adders out of the accumulator loop, and with the spare cells it swapped about 4,000 cells to
+# SLVT, with no gain in the worst slack (runs r22 and r23).
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 clear_congestion $build/route/congestion.rpt
