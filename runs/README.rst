@@ -172,6 +172,15 @@ The records below the table give the cause and the fix of each.
      - not run
      - not run
      - not run
+   * - r22 accumulator loop and SLVT share, releases 1.0.1 and 1.1
+     - 15df44f and 1f34656 (layouts read)
+     - timing of both final layouts at SS
+     - +14.9 (release 1.1), loop +34.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records
 -------
@@ -206,3 +215,5 @@ Records
   class, SIGNOFF PASS with ``--release``.
 - r21_register_clock_duty.rst: how often each register bank's clock gate
   opens against how often its data changes, on the workload.
+- r22_accumulator_and_slvt.rst: why the accumulator loop lost slack and the
+  SLVT share rose in release 1.1, from the repairs' whole-design sizing.
