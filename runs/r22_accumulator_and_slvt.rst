@@ -241,12 +241,16 @@ wires, later in the stage, still mends what the routes break:
    repair_timing -hold -hold_margin $hold_margin
 
 On the release 1.1 layout that would have kept the loop near +101 ps and the
-SLVT share near 18.7%, at a flow WNS at SS of about +6 ps in place of +14.5 ps
-before the repair on extracted wires (sign-off has read about 6 ps better than
-the flow). These are estimates from the timing above, not from a run.
+SLVT share near 18.7%, with a setup WNS at SS of about +6 ps on the final
+wires in place of +14.9 ps (the flow read +14.5 ps, and sign-off has read
+about 6 ps better than the flow). The repair on extracted wires would still
+mend any end that fails. These are estimates from the timing above, not from
+a run.
 
-The clock tree stage's 4,072 cells are not reached by this change. Its
-repair has real failing ends (39 at -22.6 ps) and must run. Returning its
+The other 4,072 cells are not reached by this change. Of them, 544 come from
+synthesis and placement, and 3,528 are cells that the clock tree stage's
+repair did not return to LVT. That repair has real failing ends (39 at
+-22.6 ps) and must run. Returning its
 spare SLVT cells would take a power recovery pass after it (OpenROAD's
 ``repair_timing -recover_power``). That pass gives up spare slack on every
 path, the loop included, so it needs its own run and a look at the loop
