@@ -1,7 +1,7 @@
 r22: accumulator loop slack and SLVT share between releases 1.0.1 and 1.1
 ==========================================================================
 
-Draft. Between release 1.0.1 (r17) and release 1.1 (r20) the accumulator
+Between release 1.0.1 (r17) and release 1.1 (r20) the accumulator
 loop's slack at SS fell from +95.1 to +34.0 ps and the SLVT share rose from
 14.3% to 19.6%, although neither the covariance unit nor the solver changed.
 Release 1.1 added the 13 memory clock gates to the RTL and changed the clock
@@ -224,8 +224,9 @@ on the global routes runs even where every end meets the margin, and then
 moves slack from paths that meet to others. The clock tree change only moved
 its starting point.
 
-The proposed change for ``flow/route.tcl`` runs that repair only where a
-corner misses the setup margin on the global routes. The repair on extracted
+The change to ``flow/route.tcl`` runs that repair only where a corner misses
+the setup margin on the global routes. It was adopted and run on the layout
+with spare cells of release 1.2 (run r23). The repair on extracted
 wires, later in the stage, still mends what the routes break:
 
 .. code-block:: diff
@@ -240,28 +241,30 @@ wires, later in the stage, still mends what the routes break:
   +}
    repair_timing -hold -hold_margin $hold_margin
 
-On the release 1.1 layout that would have kept the loop near +101 ps and the
-SLVT share near 18.7%, with a setup WNS at SS of about +6 ps on the final
-wires in place of +14.9 ps (the flow read +14.5 ps, and sign-off has read
-about 6 ps better than the flow). The repair on extracted wires would still
-mend any end that fails. These are estimates from the timing above, not from
-a run.
+On the release 1.1 layout the timing above estimated the loop near +101 ps
+and the SLVT share near 18.7%, with a setup WNS at SS of about +6 ps on the
+final wires in place of +14.9 ps. The run on the release 1.2 layout did
+better than that estimate, because the later repairs then start from other
+slacks: the routed layout read 15.9% SLVT against 20.2% with the repair, the
+loop +98.7 ps against +90.3 ps, and the setup WNS at SS +13.7 ps against
++13.8 ps (run r23).
 
 The other 4,072 cells are not reached by this change. Of them, 544 come from
 synthesis and placement, and 3,528 are cells that the clock tree stage's
 repair did not return to LVT. That repair has real failing ends (39 at
 -22.6 ps) and must run. Returning its
 spare SLVT cells would take a power recovery pass after it (OpenROAD's
-``repair_timing -recover_power``). That pass gives up spare slack on every
-path, the loop included, so it needs its own run and a look at the loop
-before it is adopted. As both figures pass with a wide margin (19.6% against
-35%, +34.0 ps against 0), that pass is not proposed here.
+``repair_timing -recover_power``). That pass was tried after the clock tree
+stage's setup repair with a setup margin of 50 ps and of 95 ps (run r23),
+and the tool took it back both times, because it saved no area or cost
+slack, so the flow has no such pass.
 
 Not examined
 ------------
 
-- No flow was run with the proposed change, so its figures above are
-  estimates from the release 1.1 layout with masters set back.
+- The change was run on the release 1.2 layout only (run r23). The
+  figures above for the release 1.1 layout are estimates with masters set
+  back.
 - Hold, the fast corner and shift mode were not timed in this run.
 - The leakage of the extra SLVT cells was not separated. The logic class
   of the power report rose by 0.31 mW (14.37 to 14.68 mW) between the
