@@ -17,7 +17,7 @@ include scripts/checks.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all model model-test generated check-generated unit bench mutants lanes-regression \
-        early check-layout layout-checks ci signoff release record
+        early check-layout layout-signoff layout-checks ci signoff release record
 
 all: handoff
 
@@ -64,12 +64,14 @@ check-layout: check_floorplan
 
 # the routed layout: constraints, macros, supplies, routing and slack as the sign-off command
 # judges them, then the equivalence proof of the last netlist
-layout-checks: final
+layout-signoff: final
 	$(SIGNOFF) run $(CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack \
 	  --out $(REPORTS)/layout -j $(SIGNOFF_JOBS)
+
+layout-checks: layout-signoff
 	$(MAKE) check_equiv
 
-ci: model-test check-generated bench mutants mutant-proofs lanes-regression place early check-layout layout-checks
+include scripts/ci.mk
 
 # every level from a clean checkout to GDS, the whole sign-off run and the project's own checks,
 # each with its output kept for the sign-off record; SIGNOFF_FLAGS=--record renews runs/signoff.csv
