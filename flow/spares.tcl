@@ -117,7 +117,7 @@ for {set column 0} {$column < $columns} {incr column} {
         } else {
           set inst [odb::dbInst_create $block $master [format "%s_%s_%d" $name [string tolower $kind] $index]]
           foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getSigType] ni {SIGNAL CLOCK}} continue
             if {[string match DFF* $kind] && [[$iterm getMTerm] getName] eq "CLK"} {
               $iterm connect $clock_net
             } else {

@@ -10,7 +10,6 @@ import numpy
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MACROS = ("fakeregfile_64x64", "fakeram_256x64", "fakeram7_128x64", "fakeregfile_128x64")
-OUTPUTS = {"Y", "QN", "Q", "L", "H"}
 CLOCKS = {"CLK"}
 
 
@@ -34,6 +33,26 @@ def read_plan(path):
     mix = {kind: int(count) for kind, count in zip(words[::2], words[1::2])}
     return tcl_setting(text, "spare_prefix"), mix, tcl_setting(text, "spare_tie"), \
         float(tcl_setting(text, "spare_reach"))
+
+
+def read_pins(paths):
+    """Input and output signal pins of every MACRO in the LEFs."""
+    pins = {}
+    for path in paths:
+        name = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                pins[name] = {"INPUT": set(), "OUTPUT": set()}
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] in pins[name]:
+                if pin not in ("VDD", "VSS"):
+                    pins[name][words[1]].add(pin)
+            elif name and words[:2] == ["END", name]:
+                name = pin = None
+    return pins
 
 
 def read_def(path):
@@ -71,6 +90,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", help="final DEF")
     parser.add_argument("settings", help="layout settings that hold the spare plan")
+    parser.add_argument("--lef", action="append", required=True, help="cell LEF, for the pins of the spares")
     args = parser.parse_args()
 
     try:
@@ -78,6 +98,7 @@ def main():
         say(f"plan: {sum(mix.values())} spares a cluster, nearest of each kind within {reach:.1f} um")
         say(f"reading {args.layout}")
         components, pins = read_def(args.layout)
+        directions = read_pins(args.lef)
     except (OSError, ValueError) as error:
         say(f"FAIL cannot read the plan or the layout: {error}")
         return 1
@@ -95,28 +116,35 @@ def main():
             if not cluster:
                 say(f"FAIL spare {name} names no cluster")
                 return 1
+            if master not in directions:
+                say(f"FAIL no LEF gives the pins of {master}")
+                return 1
             if kind == tie:
                 ties[cluster.group(0)] = pins.get((name, "L")) or pins.get((name, "H"))
                 continue
             clusters[cluster.group(0)][kind] += 1
-            free[kind].append((name, cluster.group(0), x, y))
+            free[kind].append((name, cluster.group(0), x, y, master))
         elif master not in MACROS and not PHYSICAL.match(master):
             logic.append((x, y))
     if not clusters:
         say(f"FAIL no spare cells named {prefix}* in the layout")
         return 1
 
-    # A spare is free while its inputs hang on its cluster's tie net and its outputs are open.
+    # A spare is free while its inputs hang on its cluster's tie net, its clock on another net,
+    # and its outputs are open. An input on no net floats, which fails.
     connections = collections.defaultdict(dict)
     for (inst, pin), net in pins.items():
         if inst.startswith(prefix):
             connections[inst][pin] = net
+    floating = []
     for kind in list(free):
         kept = []
-        for name, cluster, x, y in free[kind]:
+        for name, cluster, x, y, master in free[kind]:
             tie_net = ties.get(cluster)
+            inputs = directions[master]["INPUT"]
+            floating += [f"{name}/{pin}" for pin in sorted(inputs - set(connections[name]))]
             wrong = [pin for pin, net in connections[name].items()
-                     if (pin in OUTPUTS) or (pin not in CLOCKS and net != tie_net)]
+                     if pin not in inputs or (pin in CLOCKS) == (net == tie_net)]
             if wrong or tie_net is None:
                 used.append((name, wrong))
             else:
@@ -131,19 +159,23 @@ def main():
     say(f"{len(clusters)} clusters, {len(logic)} logic cells, {len(used)} spares connected to logic")
     for name, pins_used in used:
         say(f"  in use: {name} ({', '.join(pins_used) or 'no tie net'})")
+    if floating:
+        say(f"FAIL {len(floating)} spare inputs on no net, such as {', '.join(floating[:3])}")
+        failed = True
     if incomplete:
         say(f"FAIL {len(incomplete)} clusters do not hold the planned mix, such as {incomplete[0]}: "
             f"{dict(clusters[incomplete[0]])}")
         failed = True
 
     # largest distance from a logic cell to the nearest free spare of each kind
+    far = False
     cells = numpy.array(logic)
     say(f"{'kind':10} {'free':>5} {'largest distance':>17}  at")
     for kind in mix:
         spares = numpy.array(free.get(kind, []))
         if not len(spares):
             say(f"{kind:10} {0:5d} {'none':>17}")
-            failed = True
+            far = True
             continue
         nearest = numpy.full(len(cells), numpy.inf)
         for start in range(0, len(cells), 20000):
@@ -152,11 +184,13 @@ def main():
             nearest[start:start + 20000] = distance.min(axis=1)
         worst = int(nearest.argmax())
         flag = "" if nearest[worst] <= reach else "  over the bound"
-        failed = failed or nearest[worst] > reach
+        far = far or nearest[worst] > reach
         say(f"{kind:10} {len(spares):5d} {nearest[worst]:14.1f} um  ({cells[worst][0]:.1f}, "
             f"{cells[worst][1]:.1f}){flag}")
-    if failed:
-        say(f"FAIL spare cells missing or farther than {reach:.1f} um from some logic")
+    if far:
+        say(f"FAIL a kind of spare is missing or farther than {reach:.1f} um from some logic")
+    if failed or far:
+        say("FAIL the spare cells do not meet the plan")
         return 1
     say(f"pass every kind within {reach:.1f} um of every logic cell")
     return 0

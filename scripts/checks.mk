@@ -44,7 +44,8 @@ check_utilization:
 	$(PYTHON) scripts/check_utilization.py $(LAYOUT_DEF) $(FLOORPLAN_DEF)
 
 check_spares:
-	$(PYTHON) scripts/check_spares.py $(LAYOUT_DEF) flow/settings.tcl
+	$(PYTHON) scripts/check_spares.py $(LAYOUT_DEF) flow/settings.tcl \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 check_accumulator_slack:
 	$(timing_command_given)
