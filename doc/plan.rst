@@ -717,7 +717,11 @@ that no repair sizes, moves or removes them. The spare flop is clocked from
 the tree from the start: its clock pin is joined to ``clk`` before the tree
 is built, so the tree balances it with the other registers and an ECO
 never has to add a load to a routed clock net. Its D input is tied low, so
-it has no data path and needs no hold buffer. The flop is not marked
+it has no data path and needs no hold buffer. The 56 spare flops add 0.3%
+to the 17,775 registers on the tree. In the routed layout of release 1.2 the
+register arrivals at SS spread over 39.5 ps against 32.3 ps in release 1.1,
+and hold still meets the 10 ps margin at every corner (run r23). Their clock
+pins' power is in the registers' class of the power report. The flop is not marked
 ``dont_touch``, because the tree builder cannot connect a flop that is.
 Every spare is named ``spare_c<column>_r<row>_<kind>_<index>``, and the tie
 cell and its net ``spare_c<column>_r<row>_tie`` and
