@@ -15,6 +15,7 @@ include tb/tb.mk
 include tests/unit/gateduty.mk
 include scripts/checks.mk
 include tests/mutants/mutants.mk
+include eco/eco.mk
 
 .PHONY: all model model-test generated check-generated unit bench mutants lanes-regression \
         early check-layout layout-checks ci signoff release record
