@@ -43,7 +43,7 @@ eco-unit:
 
 # bench, coverage and mutants of the patched copy as sign-off judges them
 eco-signoff:
-	cd $(ECO_COPY) && $(SIGNOFF) run signoff/helicon_bf.toml --only design,bench,coverage,mutants \
+	cd $(ECO_COPY) && mkdir -p build && $(SIGNOFF) run signoff/helicon_bf.toml --only design,bench,coverage,mutants \
 	  --out build/reports/eco -j $(ECO_JOBS) 2>&1 | tee build/eco_signoff.log; \
 	  exit $${PIPESTATUS[0]}
 
