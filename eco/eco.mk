@@ -3,27 +3,29 @@
 ECO_BUILD    ?= build/eco
 ECO_COPY     ?= $(ECO_BUILD)/patched
 ECO_OLD      ?= $(ECO_BUILD)/old_rtl
-ECO_REPORTS  ?= build/reports/eco
 ECO_JOBS     ?= 4
 ECO_OLD_RUNS ?= test=eps test=range
+ECO_PATCHES  := $(abspath $(sort $(wildcard eco/patches/*.diff)))
 ECO_NETLIST  ?= /var/cache/helicon-bf/rel11/build/helicon_bf/final/helicon_bf.v
-ECO_HEAD     := $(shell git rev-parse --short HEAD)
+ECO_REF      ?= HEAD
+ECO_HEAD     := $(shell git rev-parse --short $(ECO_REF))
 
 .PHONY: eco eco-copy eco-model eco-unit eco-signoff eco-old-rtl eco-find
 
 eco: eco-copy eco-model eco-unit eco-signoff
 
-# Unpack the committed tree and apply every patch of its own eco/patches with no fuzz.
+# Unpack the committed tree and apply every patch with no fuzz.
 # GNU patch is used rather than git apply, which skips files when the copy lies inside
 # a repository.
 define eco_unpack
 	rm -rf $(1)
 	mkdir -p $(1)
-	git archive HEAD | tar -x -C $(1)
+	git archive $(ECO_REF) | tar -x -C $(1)
+	@test -n "$(2)" || { echo "ECO: no patch in eco/patches"; exit 1; }
 	@cd $(1) && for diff in $(2); do \
-	  echo "apply $$diff"; \
+	  echo "apply $$(basename $$diff)"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --dry-run -s < $$diff \
-	    || { echo "ECO: $$diff does not apply cleanly to $(ECO_HEAD)"; exit 1; }; \
+	    || { echo "ECO: $$(basename $$diff) does not apply cleanly to $(ECO_HEAD)"; exit 1; }; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s < $$diff || exit 1; \
 	done
 	@if find $(1) -name '*.rej' -o -name '*.orig' | grep -q .; then \
@@ -31,7 +33,7 @@ define eco_unpack
 endef
 
 eco-copy:
-	$(call eco_unpack,$(ECO_COPY),$$(ls eco/patches/*.diff))
+	$(call eco_unpack,$(ECO_COPY),$(ECO_PATCHES))
 	@echo "patched copy in $(ECO_COPY)"
 
 # model self-checks in the copy, stored cases against the patched generator included
@@ -50,7 +52,7 @@ eco-signoff:
 # The new cases with the RTL left as it is must miss. Passes only when every run fails
 # on an output that differs from the patched model.
 eco-old-rtl:
-	$(call eco_unpack,$(ECO_OLD),$$(ls eco/patches/*.diff | grep -v rtl))
+	$(call eco_unpack,$(ECO_OLD),$(filter-out %-rtl.diff,$(ECO_PATCHES)))
 	@cd $(ECO_OLD) && git diff --no-index --quiet rtl $(CURDIR)/rtl \
 	  || { echo "ECO: the old RTL copy differs from the tree"; exit 1; }
 	$(MAKE) -C $(ECO_OLD) -f tb/tb.mk tb-build TB_THREADS=$(ECO_JOBS)
