@@ -51,7 +51,7 @@ index a77d7dd..611e38c 100644
  # Frame length and output interval for the other sizes
  TB_INTERVAL_1 = 256
 diff --git a/tests/unit/front/tb_input_stage.sv b/tests/unit/front/tb_input_stage.sv
-index d985309..a5d2da1 100644
+index d985309..ff546d3 100644
 --- a/tests/unit/front/tb_input_stage.sv
 +++ b/tests/unit/front/tb_input_stage.sv
 @@ -166,7 +166,10 @@ module tb_input_stage;
@@ -75,3 +75,14 @@ index d985309..a5d2da1 100644
        5: return {1'b1, 8'($urandom_range(254, 1)), 23'($urandom)};
        default: return {1'b0, 8'($urandom_range(254, 1)), 23'($urandom)};
      endcase
+@@ -522,8 +525,8 @@ module tb_input_stage;
+     push_samples(1);
+     stream.push_back(config_beat(32'h0080_0000, 3'd3, 16'd1));
+     push_samples(1);
+-    directed = '{'{1'b1, 3'd4, 32'h3F80_0000}, '{1'b1, 3'd4, 32'h0}, '{1'b1, 3'd4, 32'h0},
+-                 '{1'b1, 3'd0, 32'h0}, '{1'b1, 3'd1, 32'h0}, '{1'b1, 3'd2, 32'h0},
++    directed = '{'{1'b1, 3'd4, 32'h3F80_0000}, '{1'b1, 3'd4, EPS_RESET}, '{1'b1, 3'd4, EPS_RESET},
++                 '{1'b1, 3'd0, EPS_RESET}, '{1'b1, 3'd1, EPS_RESET}, '{1'b1, 3'd2, 32'h0},
+                  '{1'b1, 3'd3, 32'h0080_0000}};
+     drain(20000);
+     finish_test("out_of_range");
