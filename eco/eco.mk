@@ -6,7 +6,7 @@ ECO_OLD      ?= $(ECO_BUILD)/old_rtl
 ECO_JOBS     ?= 4
 ECO_OLD_RUNS ?= test=eps test=range
 ECO_PATCHES  := $(abspath $(sort $(wildcard eco/patches/*.diff)))
-ECO_NETLIST  ?= /var/cache/helicon-bf/rel11/build/helicon_bf/final/helicon_bf.v
+ECO_NETLIST  ?= build/helicon_bf/final/helicon_bf.v
 ECO_REF      ?= HEAD
 ECO_HEAD     := $(shell git rev-parse --short $(ECO_REF))
 
@@ -43,10 +43,12 @@ eco-model:
 eco-unit:
 	$(MAKE) -C $(ECO_COPY) unit-front-input
 
-# bench, coverage and mutants of the patched copy as sign-off judges them
+# Run bench, coverage and mutants of the patched copy as sign-off judges them. The report
+# goes outside the copy, which eco-copy empties.
 eco-signoff:
-	cd $(ECO_COPY) && mkdir -p build && $(SIGNOFF) run signoff/helicon_bf.toml --only design,bench,coverage,mutants \
-	  --out build/reports/eco -j $(ECO_JOBS) 2>&1 | tee build/eco_signoff.log; \
+	mkdir -p build/reports
+	cd $(ECO_COPY) && $(SIGNOFF) run signoff/helicon_bf.toml --only design,bench,coverage,mutants \
+	  --out $(CURDIR)/build/reports/eco -j $(ECO_JOBS) 2>&1 | tee $(CURDIR)/build/reports/eco.log; \
 	  exit $${PIPESTATUS[0]}
 
 # The new cases with the RTL left as it is must miss. Passes only when every run fails
@@ -60,7 +62,7 @@ eco-old-rtl:
 	for run in $(ECO_OLD_RUNS); do \
 	  log=build/tb/lanes2/$$run.log; \
 	  build/tb/lanes2/obj/helicon_bf_tb +$$(echo $$run | sed 's/,/ +/g') +period_ns=0.8928 > $$log 2>&1; \
-	  if tail -n 1 $$log | grep -q 'BENCH FAIL' && grep -q 'ERROR.*, expected [0-9a-f]' $$log; then \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -q 'BENCH FAIL' && grep -q 'ERROR.*, expected [0-9a-f]' $$log; then \
 	    echo "old RTL misses $$run: $$(grep -m 1 'ERROR' $$log)"; \
 	    missed=$$((missed + 1)); \
 	  else \

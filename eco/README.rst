@@ -1,0 +1,364 @@
+Damaged loading factor change
+=============================
+
+Today a configuration beat whose ``eps`` is negative (sign bit set, -0
+included), infinite or NaN gives its line an ``eps`` of +0. After the change
+such a beat is treated as damaged, and its line takes the reset loading
+factor 1/64 (0x3C800000). An ``eps`` of +0 or a subnormal one still gives +0,
+which is how a line asks for no loading. ``K``, ``N`` and every other rule
+stay as they are.
+
+The design is frozen, so the change is held here as a patch for a later
+release, which will carry it into the routed layout as a metal-only ECO on
+spare cells. Nothing in this folder alters the tree.
+
+The patch
+---------
+
+The diffs in ``patches/`` apply in order with ``patch -p1`` (or ``git
+apply``) to an unpacked copy of the tree.
+
+==================  ==========================================================
+diff                contents
+==================  ==========================================================
+``01-rtl.diff``     ``hbf_input_stage``: ``eps_damaged`` selects
+                    ``EPS_RESET[30:0]`` for the shadow configuration
+``02-model.diff``   ``sanitize`` in the reference model, the configuration
+                    checks of ``model/test_model.py`` (six more words), and
+                    the new case ``eps`` in ``model/gen_cases.py``
+``03-cases.diff``   the ``eps`` case and the new ``range`` outputs, both
+                    written by the patched ``model/gen_cases.py``
+``04-bench.diff``   the ``+test=eps`` run in the testbench, ``tb/tb.mk`` and
+                    ``design.json``, and the rule in the input stage unit
+                    bench
+``05-doc.diff``     the configuration beat rule and the table of meeting
+                    requests in the interface document, the input stage
+                    section of the specification, and the case list
+==================  ==========================================================
+
+The specification did not state the ``eps`` rule before, so the patch adds a
+sentence to its input stage section. The ``range`` case already sends every
+damaged class, so 17 of its 39 expected outputs change (6 of its 10
+lines). The new
+``eps`` case has 887 beats, 107 samples in 25 lines and 51 outputs:
+
+- one line for each class of ``eps`` (usable, +0, positive subnormal, -0,
+  negative, negative subnormal, -1/64, +inf, -inf, NaN with the payloads
+  0x7FC12345 and 0xFFA00001), with a usable ``eps`` other than 1/64 before
+  every damaged one, and damaged beats with ``K`` of 0, 2 and 7
+- a damaged beat inside a line's last sample, which applies to the next line
+  only
+- damaged beats between the beats of a line's first sample, at beat 2 and
+  just before the last beat, which apply to that line
+- +0 received after a damaged beat inside a first sample, which wins
+- damaged and usable beats back to back in both orders, and a damaged beat in
+  the middle of a line that is overridden before the next line
+
+With the old rule, 24 of the 51 outputs differ, all those of the 12 lines
+that take a damaged ``eps``.
+
+Running it
+----------
+
+The targets are in ``eco/eco.mk``, which the Makefile includes.
+
+=====================  =========================================================
+target                 what it does
+=====================  =========================================================
+``make eco``           the four targets below, in order
+``make eco-copy``      unpacks ``HEAD`` into ``build/eco/patched`` and applies
+                       the diffs with no fuzz; it stops on any hunk that does
+                       not apply
+``make eco-model``     ``model/test_model.py`` in the copy, which also
+                       regenerates every case and compares it with the stored
+                       files
+``make eco-unit``      the input stage unit bench in the copy
+``make eco-signoff``   ``signoff run --only design,bench,coverage,mutants`` in
+                       the copy, into ``build/reports/eco`` of the tree
+``make eco-old-rtl``   applies every diff except the RTL to
+                       ``build/eco/old_rtl`` and runs ``test=eps`` and
+                       ``test=range``, which pass only if both miss
+``make eco-find``      the query of the ECO plan below on ``ECO_NETLIST``
+=====================  =========================================================
+
+``ECO_JOBS`` sets the jobs of the sign-off run (default 4).
+
+Results
+-------
+
+The sign-off run used the patch as committed in 43810fb. Its first unit
+bench run then failed 1 of 13 tests (``out_of_range`` still expected +0 for
+four damaged beats), so ``04-bench.diff`` was corrected in the unit bench
+alone, which the sign-off run does not use, and the unit bench and model
+checks were run again on the corrected patch.
+
+=================================  ==========================================
+check                              result in the patched copy
+=================================  ==========================================
+patch                              five diffs applied with no fuzz
+model self-checks                  16 passed, 0 failed (24 configuration
+                                   words, 9 stored cases match the generator)
+sign-off design                    PASS, 14 of 14 items
+sign-off bench                     PASS, 14 of 14 items, 11 runs bit-exact
+                                   (``test=eps`` 51 of 51 outputs)
+sign-off coverage                  PASS, lines 99.81% (1,610 of 1,613),
+                                   branches 99.64% (1,107 of 1,111)
+sign-off mutants                   PASS, 28 of 30 caught over all modules
+                                   (93.3%), 20 of 20 in control logic
+input stage unit bench             13 passed, 0 failed
+=================================  ==========================================
+
+The sign-off run was made with ``ECO_JOBS=3`` and took 12 minutes. The
+bench figures are those of release 1.1 (interval 128 cycles, latency 432
+cycles). The two surviving mutants are those of release 1.1, in the output
+stage and the solver's packing logic. The draw placed no mutant on the
+changed lines of the input stage, so the new logic is covered by the ``eps``
+case, which the old RTL misses, and not by a mutant.
+
+Old RTL against the new cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-old-rtl`` ran the RTL of the tree against the patched model's
+expected outputs, and both runs missed, as they must:
+
+.. code-block:: text
+
+   old RTL misses test=eps: ERROR at cycle 1221: output 2 of case eps is 4657987a4718d8c1, expected 4657fdeb4718d3e3
+   old RTL misses test=range: ERROR at cycle 1477: output 0 of case range is c6cab578464d0327, expected c6cab244464ce6dc
+   old RTL missed 2 of 2 runs
+
+Output 2 of ``eps`` is the first of the -0 line. Before that, the first
+version of this target judged the runs by their last line, which Verilator's
+own report follows, and so reported that neither run missed. It now reads
+the last line before that report, as ``tb/tb.mk`` does.
+
+A bad input for the patch target was shown once, too. ``make eco-copy
+ECO_REF=89ee797`` unpacks a commit from before the bench had its present
+runs, and stops with ``ECO: 04-bench.diff does not apply cleanly to
+89ee797``.
+
+ECO plan
+--------
+
+The plan starts from the release 1.1 routed netlist and DEF. The shadow
+configuration is one 50-bit gated bank (``u_input.u_shadow``), loaded with
+``{eps[30:0], K, N}``, so ``eps`` bit ``i`` is register ``q[19 + i]``. Every
+``eps`` register is a scan flop behind the bank's clock gate, and its D is
+formed from the FIFO's read data registers (``u_input.u_fifo.u_read_data``,
+bits 23 to 31 and its own bit) and the synchronized reset.
+
+Today's logic
+~~~~~~~~~~~~~
+
+=================================  ===============================================
+function                           release 1.1 net and driver
+=================================  ===============================================
+beat data bit 31 (sign)            ``_027582_``, ``INVx2`` ``_097941_``, 9 loads
+exponent all ones                  ``_028062_``, ``AND5x1`` ``_098420_``, 1 load
+exponent zero                      ``_028064_``, ``AND5x1`` ``_098422_``
+``eps_usable``                     ``_028066_``, ``INVx1`` ``_098424_``, 14 loads
+not ``eps_usable``                 ``_028065_``, ``OR3x1`` ``_098423_``
+reset                              ``net1973``, ``BUFx8`` ``rebuffer1973``, 42 loads
+inverted reset                     ``net1968``, ``BUFx2`` ``rebuffer1968``, 21 loads
+=================================  ===============================================
+
+The 26 bits whose reset value is 0 take ``!rst & eps_usable & data[i]``
+(``AND3x1`` with ``net1968`` and ``_028066_``, or ``NOR2x1``). The five bits
+whose reset value is 1 take ``AO21x1 (A1 = data[i], A2 = eps_usable, B =
+rst)``:
+
+==========  =========================  =============  ==================  ===================
+``eps``     register                   D net          D driver            place (um)
+==========  =========================  =============  ==================  ===================
+23          ``u_input.u_shadow.q[42]``  ``_042499_``  ``AO21x1 _112288_``  (35.96, 31.86)
+26          ``u_input.u_shadow.q[45]``  ``_042502_``  ``AO21x1 _112291_``  (36.61, 31.86)
+27          ``u_input.u_shadow.q[46]``  ``_042503_``  ``AO21x1 _112292_``  (36.07, 31.32)
+28          ``u_input.u_shadow.q[47]``  ``_042504_``  ``AO21x1 _112293_``  (36.29, 31.86)
+29          ``u_input.u_shadow.q[48]``  ``_042505_``  ``AO21x1 _112294_``  (36.13, 30.51)
+==========  =========================  =============  ==================  ===================
+
+The change
+~~~~~~~~~~
+
+For a bit whose reset value is 0 the new rule gives ``!rst & !damaged &
+eps_usable & data[i]``, and ``eps_usable`` already excludes a damaged beat,
+so those 26 bits need no change. For the five bits whose reset value is 1
+the register must load 1 on reset or on a damaged beat, so their reset term
+becomes ``rst | damaged``, with ``damaged = data[31] | exponent all ones``.
+The netlist has no net for ``damaged`` or for ``rst | damaged``, so two
+spare cells make it from existing nets:
+
+.. code-block:: verilog
+
+   NOR2x1_ASAP7_75t_L  eco_eps_intact_cell (.A(_027582_), .B(_028062_), .Y(eco_eps_intact));
+   NAND2x1_ASAP7_75t_L eco_eps_reset_cell  (.A(eco_eps_intact), .B(net1968), .Y(eco_eps_reset));
+
+Then pin B of ``_112288_``, ``_112291_``, ``_112292_``, ``_112293_`` and
+``_112294_`` is moved from ``net1973`` to ``eco_eps_reset``.
+
+==============  =====  ==============================================================
+spare cell      count  use
+==============  =====  ==============================================================
+``NOR2x1``      1      ``eco_eps_intact``: neither the sign bit nor an all-ones exponent
+``NAND2x1``     1      ``eco_eps_reset``: reset or a damaged beat
+``INVx1``       0
+``AOI21x1``     0
+``OAI21x1``     0
+``AO22x1``      0
+``XOR2x1``      0
+``BUFx2``       0      add one only if the router cannot reach the five pins from the NAND2
+``DFFHQNx1``    0
+==============  =====  ==============================================================
+
+The change reconnects five pins, adds two nets, adds one load each to
+``_027582_``, ``_028062_`` and ``net1968``, and takes five loads off
+``net1973``. ``net1968`` already feeds the reset-zero bits of the same bank,
+so it is routed to the area. The line configuration (``u_input.u_line``)
+copies the shadow bank and is not touched, nor are the scan pins or the
+bank's clock gate.
+
+The release 1.1 layout has no spare cells, so this plan can only be applied
+to a layout that has them. Place at least one ``NOR2x1`` and one
+``NAND2x1`` within about 10 um of (36.3, 31.3) um.
+
+Re-applying it
+~~~~~~~~~~~~~~
+
+``eco/find_eps_logic.py`` takes a routed netlist or a DEF and finds the
+shadow registers by name. It traces their D cones to the read data and reset
+registers, and evaluates every net of the cones from the kit's Liberty
+functions. From that it gives the nets for the sign bit, exponent all ones
+and the inverted reset, nearest to the bank first. It checks that every
+``eps`` D matches today's rule, finds the pin that carries the reset alone on
+each reset-one bit, and then checks the patched D of every bit against the
+new rule over all inputs of its cone (10 or 11 inputs), before it prints the
+change. It stops with an error when a bit does not fit the plan. On the
+release 1.1 DEF it gave this, in under two minutes (``make eco-find
+ECO_NETLIST=`` followed by the DEF's path; the default is the routed netlist
+of the build folder):
+
+.. code-block:: text
+
+   reset register u_reset_sync.stage3$_DFF_P_ (inverted polarity); every eps D matches the released rule
+   sign               _027582_ (INVx2_ASAP7_75t_L _097941_, 9 loads)
+   exponent all ones  _028062_ (AND5x1_ASAP7_75t_L _098420_, 1 loads)
+   usable             _028066_ (INVx1_ASAP7_75t_L _098424_, 14 loads), net1671 (INVx1_ASAP7_75t_L rebuffer1671, 9 loads)
+   not reset          net1968 (BUFx2_ASAP7_75t_L rebuffer1968, 21 loads), net1974 (INVx5_ASAP7_75t_L rebuffer1974, 37 loads), ...
+   change (spare cells, ASAP7 LVT)
+     NOR2x1_ASAP7_75t_L  eco_eps_intact_cell (.A(_027582_), .B(_028062_), .Y(eco_eps_intact));
+     NAND2x1_ASAP7_75t_L eco_eps_reset_cell  (.A(eco_eps_intact), .B(net1968), .Y(eco_eps_reset));
+   reconnected pins
+     eps[23]  _112288_/B  net1973 -> eco_eps_reset  at (35.96, 31.86) um
+     eps[26]  _112291_/B  net1973 -> eco_eps_reset  at (36.61, 31.86) um
+     eps[27]  _112292_/B  net1973 -> eco_eps_reset  at (36.07, 31.32) um
+     eps[28]  _112293_/B  net1973 -> eco_eps_reset  at (36.29, 31.86) um
+     eps[29]  _112294_/B  net1973 -> eco_eps_reset  at (36.13, 30.51) um
+   spare cells: NOR2x1 1, NAND2x1 1; pins reconnected: 5; every eps D proved against the patched rule over its cone
+
+The routed netlist gives the same plan. On the synthesized netlist, where the
+reset has no repair buffers, the inverted reset is ``_028784_`` and the reset
+``_028785_``, with the same cells. A copy of the routed netlist with pin B of
+``_112292_`` moved to ``net1968`` was refused with ``ERROR: the D logic of
+the shadow eps registers does not match the released rule``.
+
+The check in the script is exhaustive over each cone, but it is not an
+equivalence proof of the changed layout. After the ECO you must still run the
+project's equivalence check against the patched RTL and the sign-off timing.
+
+Review cases
+------------
+
+This section is a draft, to be added to the design review document when the
+change is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - EP-1
+     - high
+     - ``eps = -0`` (0x80000000) has a zero exponent. A sanitizer that tests
+       the exponent for zero before the sign gives +0, the old result.
+     - The sign bit makes a beat damaged whatever its exponent.
+     - ``eps`` case, line 1 and the first-sample line with -0 at beat 7;
+       ``range`` case; configuration checks of ``model/test_model.py``.
+   * - EP-2
+     - high
+     - A negative subnormal (0x807FFFFF) meets the same trap as -0.
+     - As EP-1.
+     - ``eps`` case, line 11 (also ``K = 7``); ``range`` case.
+   * - EP-3
+     - medium
+     - A NaN check that compares with 0x7FC00000 misses a NaN with a payload
+       or a signalling or negative NaN.
+     - The rule looks at the exponent (all ones) and the sign only.
+     - ``eps`` case: 0x7FC12345, 0xFFA00001, 0xFFC00000 and 0x7F800001.
+   * - EP-4
+     - medium
+     - An implementation that clears the sign and keeps the magnitude gives
+       1/64 for ``eps = -1/64``, so that value alone proves nothing.
+     - The case uses -0.25, -1.0, -2.0 and -inf as well.
+     - ``eps`` case, lines 3 and 15 and the back-to-back and first-sample
+       lines.
+   * - EP-5
+     - medium
+     - A damaged beat could be taken as "keep the previous eps", which a
+       case with 1/64 before it would not catch.
+     - Every damaged line follows a usable ``eps`` other than 1/64.
+     - ``eps`` case.
+   * - EP-6
+     - medium
+     - A damaged beat at a line boundary, inside a line's last sample,
+       between the beats of a line's first sample or just before its last
+       beat must follow the line rules like any other beat.
+     - No change: the line rules act on the shadow configuration after the
+       sanitizer.
+     - ``eps`` case under the bench's own line analysis and count check;
+       the input stage unit bench's random ``eps`` values, negative
+       subnormals included.
+   * - EP-7
+     - medium
+     - ``K`` and ``N`` of a damaged beat must still apply, or the window
+       count of the line changes.
+     - Only ``eps`` is replaced.
+     - ``eps`` case, damaged beats with ``K`` of 0, 2 and 7 and ``N`` of 3
+       to 9.
+   * - EP-8
+     - medium
+     - After the ECO the reset of ``eps`` bits 23 and 26 to 29 passes through
+       the new NAND2. A wrong polarity of the reset net would clear them at
+       reset, and only lines that use the reset configuration show it.
+     - The inverted reset net is chosen by function, and every bit's D is
+       checked at reset.
+     - ``find_eps_logic.py``; runs ``reset`` and ``reset_cycles`` in the
+       gate-level simulation of the changed layout.
+   * - EP-9
+     - medium
+     - The damaged term reaches the five D pins through NOR2 and NAND2 after
+       the exponent's AND5, where ``eps_usable`` goes through OR3 and INV,
+       and the reset is one gate later than before. The shadow bank's setup
+       and hold change, and the line bank's do not.
+     - None yet.
+     - Open: the sign-off ``slack`` check on the changed layout.
+   * - EP-10
+     - low
+     - The spare cells may sit far from the bank, and a long net from the
+       NAND2 to five pins adds delay.
+     - Spare cells within about 10 um of the five AO21 cells; a ``BUFx2``
+       if needed.
+     - Open: placement of spare cells in the layout that carries the ECO.
+
+What is open
+------------
+
+- Release 1.1 has no spare cells, so the plan needs a layout that has them,
+  and the ECO has not been routed, timed or proved equal to the patched RTL.
+- The patched copy was not taken through the gate-level simulation or
+  the lock comparison. The patch changes the locked testbench and cases, so
+  the release that carries it must renew the lock.
+- The runs at ``LANES = 1`` and 3 were not made on the copy.
