@@ -8,7 +8,7 @@ ECO_OLD_RUNS ?= test=eps test=range
 ECO_PATCHES  := $(abspath $(sort $(wildcard eco/patches/*.diff)))
 ECO_NETLIST  ?= build/helicon_bf/final/helicon_bf.v
 ECO_REF      ?= HEAD
-ECO_HEAD     := $(shell git rev-parse --short $(ECO_REF))
+ECO_HEAD     := $(shell git rev-parse --short $(ECO_REF) 2>/dev/null)
 
 .PHONY: eco eco-copy eco-model eco-unit eco-signoff eco-old-rtl eco-find
 
