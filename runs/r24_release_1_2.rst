@@ -19,7 +19,7 @@ checkout as a20b99a, and the release run followed on the same build.
 step                                     time         result
 =======================================  ===========  ==================================
 ``make signoff SIGNOFF_FLAGS=--record``  74 min       SIGNOFF PASS, checks status 0
-``make release SIGNOFF_JOBS=4``          RELEASE_TIME SIGNOFF PASS, lock 3 of 3
+``make release SIGNOFF_JOBS=4``          58 min       SIGNOFF PASS, lock 3 of 3
 ``make record RECORD_NAME=r24``          1 s          doc/signoff_record.rst
 =======================================  ===========  ==================================
 
@@ -32,7 +32,10 @@ ended in::
 
 and the release run in::
 
-RELEASE_TAIL
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS helicon_bf: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The sixth fault is ``missing_spare_cluster``, which takes one spare cluster
 out of a copy of the final layout and sees ``make check_spares`` fail.
