@@ -182,6 +182,34 @@ The records below the table give the cause and the fix of each.
      - not run
      - not run
 
+   * - r23 spare cells and the setup repair on global routes
+     - 8c82925
+     - GDS, views, checks
+     - +16.7 (flow), loop +138.7
+     - 0
+     - +12.0 (flow, FF)
+     - 0
+     - 0 router
+     - not read
+   * - r24 release 1.2 from a clean checkout
+     - a20b99a
+     - GDS, views, release sign-off, checks
+     - +21.8 (SS)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 15,351
+   * - r25 DRC with further seeds, release 1.2
+     - 8c82925 (layout of a20b99a)
+     - sign-off DRC over the windows
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged markers
+     - not run
+
 Records
 -------
 
@@ -217,3 +245,9 @@ Records
   opens against how often its data changes, on the workload.
 - r22_accumulator_and_slvt.rst: why the accumulator loop lost slack and the
   SLVT share rose in release 1.1, from the repairs' whole-design sizing.
+- r23_spare_cells.rst: the spare cell clusters on a routed layout and the
+  setup repair on global routes run only on a miss.
+- r24_release_1_2.rst: release 1.2, the spare cells, SIGNOFF PASS with
+  ``--release``, and hold at FF under the block's margin.
+- r25_drc_windows_1_2.rst: the sign-off DRC with further seeds over the
+  windows of release 1.2's layout, and the windows left unchecked.
