@@ -281,6 +281,35 @@ def distance(design, a, b):
     return abs(ax - bx) + abs(ay - by)
 
 
+SPARE_PATTERN = r"^(spare_c\d+_r\d+)_(\w+?)_(\d+)$"
+
+
+def free_spares(design, master, directions):
+    """Spares of a master whose inputs all sit on their cluster's tie net and whose outputs are open."""
+    spares = []
+    for instance, name in design.master.items():
+        match = re.match(SPARE_PATTERN, instance)
+        if name != master or not match:
+            continue
+        tie_net = match.group(1) + "_tie_net"
+        pins = directions.get(master, {})
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        connected = design.pins.get(instance, {})
+        if all(connected.get(pin) == tie_net for pin in inputs) and \
+                not any(pin in connected for pin in outputs):
+            spares.append(instance)
+    return spares
+
+
+def nearest_spare(design, spares, targets):
+    """The spare with the least sum of distances to the target cells."""
+    placed = [spare for spare in spares if spare in design.location]
+    if not placed:
+        return None
+    return min(placed, key=lambda spare: (sum(distance(design, spare, t) for t in targets), spare))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Find the shadow eps registers and the nets "
                                      "that the damaged loading factor change reuses.")
@@ -293,6 +322,8 @@ def main():
     parser.add_argument("--beat", default=BEAT_PATTERN,
                         help="FIFO read data registers, beat bit in group 1")
     parser.add_argument("--reset", default=RESET_PATTERN, help="reset synchronizer registers")
+    parser.add_argument("--changes", help="write the change to this file as a list of pin "
+                        "connections, with the nearest free spare cells of a DEF")
     args = parser.parse_args()
 
     lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef")))
@@ -453,8 +484,16 @@ def main():
             return 1
         reconnect.append((bit, driver, pins[0], design.pins[driver][pins[0]]))
 
-    # prove the patched D of every bit against the patched rule, over its whole cone
+    # Prove the patched D of every bit against the patched rule over its whole cone, with the
+    # spare gates evaluated from their Liberty functions.
+    nor_master = "NOR2x1_ASAP7_75t_L"
+    nand_master = "NAND2x1_ASAP7_75t_L"
+    for master in (nor_master, nand_master):
+        if (master, "Y") not in functions:
+            print("ERROR: no Liberty function for %s/Y" % master)
+            return 1
     new_net = "eco_eps_reset"
+    intact_net = "eco_eps_intact"
     failures = 0
     for bit in range(EPS_BITS):
         names = sorted(set(common) | {"bd%d" % bit})
@@ -466,7 +505,11 @@ def main():
             memo = {}
             if moved:
                 _, driver, pin, _ = moved[0]
-                patched = states["rst"] or damaged(states)
+                intact = bool(eval(functions[(nor_master, "Y")], {}, {
+                    "A": evaluator.value(sign_net, states_of(states), memo),
+                    "B": evaluator.value(ones_net, states_of(states), memo)}))
+                patched = bool(eval(functions[(nand_master, "Y")], {}, {
+                    "A": intact, "B": evaluator.value(reset_n_net, states_of(states), memo)}))
                 inputs = {name: (patched if name == pin else evaluator.value(net, states_of(states), memo))
                           for name, net in input_pins(design, driver)}
                 out_pin = output_pins(design, driver)[0][0]
@@ -495,6 +538,42 @@ def main():
                                                 if where else ""))
     print("spare cells: NOR2x1 1, NAND2x1 1; pins reconnected: %d; "
           "every eps D proved against the patched rule over its cone" % len(reconnect))
+    if not args.changes:
+        return 0
+
+    # nearest free spares to the reconnected cells
+    targets = [driver for _, driver, _, _ in reconnect]
+    chosen = {}
+    for master in (nor_master, nand_master):
+        spares = free_spares(design, master, directions)
+        spare = nearest_spare(design, spares, targets)
+        if spare is None:
+            print("ERROR: no free placed %s spare in %s" % (master, args.layout))
+            return 1
+        chosen[master] = spare
+        x, y = design.location[spare]
+        gap = max(distance(design, spare, t) for t in targets) / design.units
+        print("spare %-19s %s at (%.2f, %.2f) um, %d free, at most %.1f um from the five cells"
+              % (master, spare, x / design.units, y / design.units, len(spares), gap))
+    nor_cell = chosen[nor_master]
+    nand_cell = chosen[nand_master]
+
+    # one line a pin: instance, pin, net now, net after (- for none)
+    rows = [
+        (nor_cell, "A", design.pins[nor_cell]["A"], sign_net),
+        (nor_cell, "B", design.pins[nor_cell]["B"], ones_net),
+        (nor_cell, "Y", "-", intact_net),
+        (nand_cell, "A", design.pins[nand_cell]["A"], intact_net),
+        (nand_cell, "B", design.pins[nand_cell]["B"], reset_n_net),
+        (nand_cell, "Y", "-", new_net),
+    ]
+    rows += [(driver, pin, net, new_net) for _, driver, pin, net in reconnect]
+    with open(args.changes, "w") as handle:
+        handle.write("# eps ECO on %s, written by eco/find_eps_logic.py\n" % args.layout)
+        handle.write("# instance pin from to\n")
+        for row in rows:
+            handle.write("%s %s %s %s\n" % row)
+    print("wrote %d connections to %s" % (len(rows), args.changes))
     return 0
 
 
