@@ -75,3 +75,79 @@ eco-old-rtl:
 # shadow eps registers and the nets they are formed from in a routed netlist or DEF
 eco-find:
 	$(PYTHON) eco/find_eps_logic.py $(ECO_NETLIST)
+
+# Metal-only change on the release layout. The start tree is read only; the change, its
+# layout, timing and hand-off views go to a tree of their own. The start files are hashed with
+# each stage's inputs but are no prerequisite, so that make never rebuilds the released layout.
+ECO_START_BUILD ?= $(BUILD)
+ECO_LAYOUT      ?= build/$(DESIGN)_eco
+ECO_START       ?= $(ECO_START_BUILD)/final/$(DESIGN).odb
+ECO_START_DEF   ?= $(ECO_START:.odb=.def)
+ECO_CHANGES     ?= $(ECO_LAYOUT)/eps_changes.txt
+ECO_DEF         := $(ECO_LAYOUT)/final/$(DESIGN).def
+
+eco_changes_inputs = eco/find_eps_logic.py $(ECO_START_DEF)
+eco_final_inputs = flow/eco_change.tcl flow/settings.tcl tools/tools.mk $(ECO_START) $(ECO_CHANGES)
+eco_gds_inputs = scripts/merge_gds.py $(ECO_DEF)
+eco_timing_inputs = flow/timing.tcl flow/settings.tcl $(ECO_LAYOUT)/final/$(DESIGN).odb $(SDC_FILES)
+eco_handoff_inputs = flow/handoff.tcl flow/abstract.tcl flow/settings.tcl $(ECO_LAYOUT)/final/$(DESIGN).odb \
+  $(SDC_FILES)
+ECO_STAGES = changes final gds timing handoff
+
+.PHONY: eco-changes eco-layout eco-gds eco-timing eco-handoff eco-check-spares eco-wires
+.PRECIOUS: $(ECO_LAYOUT)/%.inputs
+
+$(patsubst %,$(ECO_LAYOUT)/%.inputs,$(ECO_STAGES)): $(ECO_LAYOUT)/%.inputs: FORCE \
+    $$(filter-out $(ECO_START) $(ECO_START_DEF),$$(eco_$$*_inputs))
+	@test -f $(ECO_START) -a -f $(ECO_START_DEF) || { echo "eco: no start layout $(ECO_START)"; exit 1; }
+	@mkdir -p $(ECO_LAYOUT)
+	@sha256sum $(eco_$*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco $*: inputs changed, rebuilding"; fi
+
+eco-changes: $(ECO_CHANGES)
+eco-layout: $(ECO_LAYOUT)/final/$(DESIGN).odb
+eco-gds: $(ECO_LAYOUT)/final/$(DESIGN).gds
+eco-timing: $(ECO_LAYOUT)/timing/summary.txt
+eco-handoff: $(ECO_LAYOUT)/handoff/$(DESIGN).lef
+
+# spare cells nearest the five reset pins, and the connections that make the change
+$(ECO_CHANGES): $(ECO_LAYOUT)/changes.inputs
+	$(PYTHON) eco/find_eps_logic.py $(ECO_START_DEF) --changes $@.new 2>&1 | tee $(ECO_LAYOUT)/find_eps_logic.log
+	mv $@.new $@
+
+$(ECO_LAYOUT)/final/$(DESIGN).odb: $(ECO_LAYOUT)/final.inputs
+	@mkdir -p $(ECO_LAYOUT)/final
+	ECO_START=$(ECO_START) ECO_CHANGES=$(ECO_CHANGES) BUILD=$(ECO_LAYOUT) THREADS=$(PNR_THREADS) \
+	  $(PNR_CMD) -log $(ECO_LAYOUT)/final/eco_change.log flow/eco_change.tcl
+
+$(ECO_DEF): $(ECO_LAYOUT)/final/$(DESIGN).odb ;
+
+$(ECO_LAYOUT)/final/$(DESIGN).gds: $(ECO_LAYOUT)/gds.inputs
+	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_DEF) $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --cells ,$(GDS_CELLS)) --allow-empty 'fakeram*' --allow-empty 'fakeregfile*' \
+	  2>&1 | tee $(ECO_LAYOUT)/final/merge_gds.log
+
+$(ECO_LAYOUT)/timing/summary.txt: $(ECO_LAYOUT)/timing.inputs
+	@mkdir -p $(ECO_LAYOUT)/timing
+	rm -f $@
+	for mode in func shift; do for corner in SS TT FF; do \
+	  BUILD=$(ECO_LAYOUT) TIMING_MODE=$$mode TIMING_CORNER=$$corner THREADS=$(PNR_THREADS) $(PNR_CMD) \
+	    -log $(ECO_LAYOUT)/timing/$${mode}_$$corner.log flow/timing.tcl || exit 1; \
+	  cat $(ECO_LAYOUT)/timing/$${mode}_$$corner.txt >> $@.new; \
+	done; done
+	mv $@.new $@
+	cat $@
+
+$(ECO_LAYOUT)/handoff/$(DESIGN).lef: $(ECO_LAYOUT)/handoff.inputs
+	@mkdir -p $(ECO_LAYOUT)/handoff
+	for corner in SS FF TT; do \
+	  BUILD=$(ECO_LAYOUT) HANDOFF_CORNER=$$corner HANDOFF_MODE=func THREADS=$(PNR_THREADS) $(PNR_CMD) \
+	    -log $(ECO_LAYOUT)/handoff/handoff_$$corner.log flow/handoff.tcl || exit 1; \
+	done
+	BUILD=$(ECO_LAYOUT) HANDOFF_CORNER=TT HANDOFF_MODE=shift THREADS=$(PNR_THREADS) $(PNR_CMD) \
+	  -log $(ECO_LAYOUT)/handoff/handoff_shift.log flow/handoff.tcl
+
+# the spare check on the changed layout, where two spares are now in use
+eco-check-spares: $(ECO_DEF)
+	$(MAKE) check_spares LAYOUT_DEF=$(ECO_DEF)
