@@ -151,3 +151,34 @@ $(ECO_LAYOUT)/handoff/$(DESIGN).lef: $(ECO_LAYOUT)/handoff.inputs
 # the spare check on the changed layout, where two spares are now in use
 eco-check-spares: $(ECO_DEF)
 	$(MAKE) check_spares LAYOUT_DEF=$(ECO_DEF)
+
+# The patched RTL, synthesized in the copy, and the proof of the changed layout against it. The
+# proof runs in the copy, whose design.json names the patched sources.
+.PHONY: eco-synth eco-equiv
+eco-synth:
+	$(MAKE) -C $(ECO_COPY) synth
+
+eco-equiv: $(ECO_DEF)
+	$(MAKE) -C $(ECO_COPY) check_equiv LAYOUT_DEF=$(abspath $(ECO_DEF)) \
+	  CHECKS_BUILD=$(abspath $(ECO_LAYOUT))/checks
+
+# setup and hold into the shadow eps registers, before and after the change
+.PHONY: eco-eps-timing
+eco-eps-timing: $(ECO_LAYOUT)/timing/summary.txt
+	for tree in $(ECO_START_BUILD) $(ECO_LAYOUT); do for corner in SS TT FF; do \
+	  BUILD=$$tree TIMING_LABEL=$$(basename $$tree) TIMING_CORNER=$$corner THREADS=$(PNR_THREADS) \
+	    $(PNR_CMD) -log $(ECO_LAYOUT)/timing/eps_$$(basename $$tree)_$$corner.log eco/eps_timing.tcl || exit 1; \
+	done; done
+	cat $(ECO_LAYOUT)/timing/eps_*.log | grep '^eps_timing:'
+
+# The sign-off command's checks of the changed layout, run in the patched copy with the layouts
+# of this tree.
+ECO_SIGNOFF_ONLY ?= frozen,routing,equiv
+ECO_SIGNOFF_JOBS ?= 2
+.PHONY: eco-layout-signoff
+eco-layout-signoff: $(ECO_DEF)
+	mkdir -p build/reports
+	cd $(ECO_COPY) && $(SIGNOFF) run signoff/helicon_bf_eco.toml --only $(ECO_SIGNOFF_ONLY) \
+	  -D start=$(abspath $(ECO_START_BUILD)) -D layout=$(abspath $(ECO_LAYOUT)) \
+	  --out $(CURDIR)/build/reports/eco_layout -j $(ECO_SIGNOFF_JOBS) 2>&1 | tee $(CURDIR)/build/reports/eco_layout.log; \
+	  exit $${PIPESTATUS[0]}

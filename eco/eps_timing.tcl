@@ -1,0 +1,43 @@
+# eps register timing
+
+source flow/settings.tcl
+set process $::env(TIMING_CORNER)
+set corner [string tolower $process]
+set label $::env(TIMING_LABEL)
+read_stage final [dict create $corner $process]
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $func_sdc
+read_spef $build/final/$design.spef
+
+# D pins of the shadow eps registers, the five whose reset value is 1 apart
+set reset_one {}
+set reset_zero {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_input\.u_shadow\.q\\\[(\d+)\\\]} [$inst getName] -> bit]} continue
+  set eps_bit [expr {$bit - 19}]
+  if {$eps_bit < 0} continue
+  if {$eps_bit in {23 26 27 28 29}} {
+    lappend reset_one [get_pins [$inst getName]/D]
+  } else {
+    lappend reset_zero [get_pins [$inst getName]/D]
+  }
+}
+if {[llength $reset_one] != 5 || [llength $reset_zero] != 26} {
+  error "eps_timing: found [llength $reset_one] reset-one and [llength $reset_zero] reset-zero eps registers, not 5 and 26"
+}
+
+# Give the worst slack of a kind into a list of pins.
+proc worst_into {pins kind} {
+  set paths [find_timing_paths -to $pins -path_delay $kind -group_path_count 1]
+  if {![llength $paths]} {
+    error "eps_timing: no $kind path into [llength $pins] pins"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+report_checks -to $reset_one -path_delay max -format full_clock_expanded
+report_checks -to $reset_one -path_delay min -format full_clock_expanded
+puts [format "eps_timing: %s %s reset-one bits setup %.1f ps, hold %.1f ps; other bits setup %.1f ps, hold %.1f ps" \
+  $label $process [worst_into $reset_one max] [worst_into $reset_one min] \
+  [worst_into $reset_zero max] [worst_into $reset_zero min]]

@@ -1,0 +1,121 @@
+# Run from the patched copy (make eco-signoff), whose design.json, RTL and bench carry the
+# change. The layouts lie outside the copy, two folders up, in the tree's own build folder.
+include = "signoff/helicon_bf.limits.toml"
+name = "helicon_bf_eco"
+design = "design.json"
+
+[vars]
+start = "../../helicon_bf"
+layout = "../../helicon_bf_eco"
+
+# the changed layout, and the patched RTL as synthesized in the copy
+[files]
+synth = "build/helicon_bf/synth/helicon_bf.v"
+def = "$layout/final/helicon_bf.def"
+gds = "$layout/final/helicon_bf.gds"
+
+# Metal-only change on the release 1.2 layout. The change reroutes nine nets (seven whose pins it
+# changes and two that the router moved aside), with wires and vias on M2 to M7 and V1 to V6, so
+# those layers are free. M1 is frozen because the router draws no M1 wire and the new vias only
+# land on the cells' own M1 pins. V7 to V9, M8 and M9 hold the grid and its vias alone, and Pad
+# holds nothing.
+[frozen]
+start = "$start/final/helicon_bf.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["M1", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the damaged loading factor change after tape-out, made with two spare cells in the metal layers alone"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The change must route seven nets: two new ones, the three that gain a load, the reset net that
+# loses five and the tie net that loses four. Allow the router one neighbour moved aside for each.
+[[goal]]
+figure = "nets_rerouted"
+max = 14
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/helicon_bf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/helicon_bf_shift.sdc"]
+
+# Port drivers and loads, and the scan ports' budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Macros with the project's own models
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to the block and enters only the reset synchronizer"
+
+# Feed points at the chip's bumps, as the integration notes place an instance: each rail on a
+# 40 um grid, VDD from (8.16, 28.0) and VSS from (23.16, 8.0), every bump on the block taken
+[power]
+sources.VDD = [["M9", 8.16, 28.0], ["M9", 8.16, 68.0], ["M9", 8.16, 108.0], ["M9", 48.16, 28.0], ["M9", 48.16, 68.0], ["M9", 48.16, 108.0], ["M9", 88.16, 28.0], ["M9", 88.16, 68.0], ["M9", 88.16, 108.0], ["M9", 128.16, 28.0], ["M9", 128.16, 68.0], ["M9", 128.16, 108.0], ["M9", 168.16, 28.0], ["M9", 168.16, 68.0], ["M9", 168.16, 108.0], ["M9", 208.16, 28.0], ["M9", 208.16, 68.0], ["M9", 208.16, 108.0]]
+sources.VSS = [["M9", 23.16, 8.0], ["M9", 23.16, 48.0], ["M9", 23.16, 88.0], ["M9", 23.16, 128.0], ["M9", 63.16, 8.0], ["M9", 63.16, 48.0], ["M9", 63.16, 88.0], ["M9", 63.16, 128.0], ["M9", 103.16, 8.0], ["M9", 103.16, 48.0], ["M9", 103.16, 88.0], ["M9", 103.16, 128.0], ["M9", 143.16, 8.0], ["M9", 143.16, 48.0], ["M9", 143.16, 88.0], ["M9", 143.16, 128.0], ["M9", 183.16, 8.0], ["M9", 183.16, 48.0], ["M9", 183.16, 88.0], ["M9", 183.16, 128.0]]
+
+# The fault runs of the release configuration are left out. They damage the hand-off views and
+# the spare cells under build/helicon_bf, which the copy does not have, and test the project's own
+# checks, which the change leaves as they were.
+
+# Power on the workload at TT, the bound of release 1.1
+[[goal]]
+figure = "power_mw"
+max = 100
