@@ -41,3 +41,17 @@ report_checks -to $reset_one -path_delay min -format full_clock_expanded
 puts [format "eps_timing: %s %s reset-one bits setup %.1f ps, hold %.1f ps; other bits setup %.1f ps, hold %.1f ps" \
   $label $process [worst_into $reset_one max] [worst_into $reset_one min] \
   [worst_into $reset_zero max] [worst_into $reset_zero min]]
+
+# paths through the two spares, on the changed layout alone
+foreach name {eco_eps_intact eco_eps_reset} {
+  set net [get_nets -quiet $name]
+  if {![llength $net]} continue
+  set setup [get_property [lindex [find_timing_paths -through $net -path_delay max] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -through $net -path_delay min] 0] slack]
+  set slew 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  puts [format "eps_timing: %s %s through %s setup %.1f ps, hold %.1f ps, load slew at most %.1f ps" \
+    $label $process $name $setup $hold $slew]
+}

@@ -16,13 +16,13 @@ gds = "$layout/final/helicon_bf.gds"
 
 # Metal-only change on the release 1.2 layout. The change reroutes nine nets (seven whose pins it
 # changes and two that the router moved aside), with wires and vias on M2 to M7 and V1 to V6, so
-# those layers are free. M1 is frozen because the router draws no M1 wire and the new vias only
-# land on the cells' own M1 pins. V7 to V9, M8 and M9 hold the grid and its vias alone, and Pad
-# holds nothing.
+# those layers are free. M1 is free too, although the router draws no M1 wire, because each new
+# VIA12 on a cell pin has its lower enclosure on M1. V7 to V9, M8 and M9 hold the grid and its vias
+# alone, and Pad holds nothing, so they stay frozen.
 [frozen]
 start = "$start/final/helicon_bf.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M1", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the damaged loading factor change after tape-out, made with two spare cells in the metal layers alone"
 
 [[goal]]
