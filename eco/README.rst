@@ -265,6 +265,147 @@ The check in the script is exhaustive over each cone, but it is not an
 equivalence proof of the changed layout. After the ECO you must still run the
 project's equivalence check against the patched RTL and the sign-off timing.
 
+Layout change
+-------------
+
+The change is carried into the release 1.2 layout in the metal layers
+alone. Release 1.2 has 56 spare clusters (specification, Spare cells), and
+the layout is treated as taped out: its cells, placement, pins, outline,
+power grid and clock tree stay as they are.
+
+You build it from a tree whose ``build/helicon_bf`` holds the release 1.2
+layout (``final/`` with its database, DEF and scan chains). The start is
+only read. Everything the change writes goes to ``build/helicon_bf_eco``:
+
+============================  ====================================================
+target                        what it does
+============================  ====================================================
+``make eco-changes``          runs ``find_eps_logic.py --changes`` on the start
+                              DEF and writes ``eps_changes.txt``
+``make eco-layout``           ``flow/eco_change.tcl`` on the start database:
+                              the edits, the route of the touched nets and the
+                              checks, then ``final/`` with its DEF, netlist and
+                              SPEF
+``make eco-gds``              the GDS of the changed layout, merged as for the
+                              release
+``make eco-timing``           ``flow/timing.tcl`` at SS, TT and FF in both modes
+``make eco-handoff``          ``flow/handoff.tcl``, one corner a session
+``make eco-eps-timing``       setup and hold into the shadow ``eps`` registers,
+                              on the start and on the changed layout
+``make eco-check-spares``     ``make check_spares`` on the changed DEF
+``make eco-synth``            synthesis of the patched copy (run ``make
+                              eco-copy`` first)
+``make eco-equiv``            ``make check_equiv`` in the patched copy, on the
+                              netlist of the changed DEF
+``make eco-layout-signoff``   the sign-off checks of ``signoff/helicon_bf_eco.toml``
+                              in the patched copy (``ECO_SIGNOFF_ONLY``, by
+                              default ``frozen,routing,equiv``)
+============================  ====================================================
+
+Each stage runs again only when the content of its inputs changes. The
+start database and DEF are hashed with the inputs but are no prerequisite,
+so make never rebuilds the released layout. ``ECO_START_BUILD`` and
+``ECO_LAYOUT`` move the two trees.
+
+The change as connections
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``--changes FILE`` the script also picks the free ``NOR2x1`` and
+``NAND2x1`` spares with the least summed distance to the five ``AO21``
+cells. A spare is free when every input is on its cluster's tie net and its
+output is on no net. The proof of the patched ``D`` then evaluates the two
+spares from their Liberty functions. On the release 1.2 DEF it found the
+same nets as on release 1.1 and chose two spares of cluster ``c01_r01``::
+
+  spare NOR2x1_ASAP7_75t_L  spare_c01_r01_nor2x1_1 at (32.67, 34.56) um, 112 free, at most 7.5 um from the five cells
+  spare NAND2x1_ASAP7_75t_L spare_c01_r01_nand2x1_2 at (32.02, 34.56) um, 168 free, at most 8.2 um from the five cells
+
+The file lists one pin a line, with its instance, its net now and its net
+after the change (``-`` for no net):
+
+.. code-block:: text
+
+   spare_c01_r01_nor2x1_1 A spare_c01_r01_tie_net _027582_
+   spare_c01_r01_nor2x1_1 B spare_c01_r01_tie_net _028062_
+   spare_c01_r01_nor2x1_1 Y - eco_eps_intact
+   spare_c01_r01_nand2x1_2 A spare_c01_r01_tie_net eco_eps_intact
+   spare_c01_r01_nand2x1_2 B spare_c01_r01_tie_net net1968
+   spare_c01_r01_nand2x1_2 Y - eco_eps_reset
+   _112288_ B net1973 eco_eps_reset
+   _112291_ B net1973 eco_eps_reset
+   _112292_ B net1973 eco_eps_reset
+   _112293_ B net1973 eco_eps_reset
+   _112294_ B net1973 eco_eps_reset
+
+The script refuses a layout that already carries the change, because the
+five ``D`` pins no longer match the released rule.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``flow/eco_change.tcl`` reads the start database and checks every line of
+the file against it before it changes anything. It then opens an
+incremental global route, reconnects the pins and creates the two new nets,
+removes the wires of the seven touched nets, closes the global route and
+routes in detail. The spares and tie nets are ``dont_touch``, which the
+database enforces on a reconnection, so the flag is lifted for each edit
+and set again after it. The router's own options that keep antenna repair
+to metal bridges come from ``ECO_ROUTE_ARGS`` (tools/README.rst).
+
+The script stops with an error when a cell was added, removed, moved or
+resized against the start, when a touched net has no wire, or when any
+routing or antenna violation is left. With a spare inverter moved by one
+site during the route, it stopped with::
+
+  eco_change: changed cell spare_c01_r01_invx1_0 from {INVx1_ASAP7_75t_L 32994 34560 R0 PLACED} to {INVx1_ASAP7_75t_L 33048 34560 R0 PLACED}
+  Error: eco_change: 1 cells added, removed, moved or resized against build/helicon_bf/final/helicon_bf.odb
+
+``eco/compare_wires.py`` compares the two DEFs. It fails when components,
+pins, special nets, rows, blockages or the die area differ, and otherwise
+lists the nets whose wires changed and the layers on which they did. A
+via alone counts for its cut layer. With one spare moved in a copy of the
+DEF it failed with ``FAIL COMPONENTS differ``.
+
+Results on release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run r25 gives the details. In short:
+
+=======================================  ==========================================
+figure                                   changed layout
+=======================================  ==========================================
+cells added, removed, moved, resized     0, 0, 0, 0
+nets added                               2 (``eco_eps_intact``, ``eco_eps_reset``)
+nets rerouted                            9 (7 touched, 2 moved aside by the router)
+layers with changed wires or vias        V1 to V6, M2 to M7, and M1 by the VIA12
+                                         enclosures alone
+routing and antenna violations           0 and 0
+worst slacks, both modes, 3 corners      as release 1.2 (+16.7 ps setup at SS,
+                                         +10.4 ps hold at TT)
+setup into the five bits at SS           +407.6 ps (+428.7 ps before)
+equivalence with the patched RTL         pass (the release netlist fails)
+spare check                              pass, two spares in use
+=======================================  ==========================================
+
+The sign net and the reset net reach M7, and the change routes them afresh,
+so it needs every signal layer. Only V7 to V9, M8, M9 and Pad stay as they
+were.
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/helicon_bf_eco.toml`` judges the changed layout. The design and
+bench that it must judge are the patched copy's, so you run it from inside
+the copy, where ``eco-copy`` has put it with the rest of the tree. Its
+``[vars]`` give the two layouts relative to the copy, and ``make
+eco-layout-signoff`` passes their absolute paths with ``-D``. It includes
+the release limits and takes the resynthesized patched netlist as
+``files.synth``. Its ``[frozen]`` table starts from the release 1.2 DEF,
+keeps the base layers, pins, pin order, outline, ports and clock tree, and
+freezes V7 to V9, M8, M9 and Pad. The goals hold the cell changes at 0 and
+the rerouted nets at 14: the seven nets that the change must route, and one
+neighbour moved aside for each.
+
 Review cases
 ------------
 
@@ -356,8 +497,10 @@ change is made.
 What is open
 ------------
 
-- Release 1.1 has no spare cells, so the plan needs a layout that has them,
-  and the ECO has not been routed, timed or proved equal to the patched RTL.
+- The changed layout has passed the sign-off equivalence and routing checks
+  and the project's own timing, spare and equivalence checks, but not a full
+  sign-off run: DRC, LVS, slack, electrical, gate simulation and power were
+  not run on it, and the fault runs are left out of its configuration.
 - The patched copy was not taken through the gate-level simulation or
   the lock comparison. The patch changes the locked testbench and cases, so
   the release that carries it must renew the lock.

@@ -181,6 +181,15 @@ The records below the table give the cause and the fix of each.
      - not run
      - not run
      - not run
+   * - r25 loading factor change, metal-only ECO on release 1.2
+     - edcd2a4 (layout read, then changed)
+     - ECO route, timing by corner, hand-off views, GDS
+     - +16.7
+     - 0
+     - +10.4 (TT)
+     - not run
+     - 0 router, deck not run
+     - as release 1.2, no cell changed
 
 Records
 -------
@@ -217,3 +226,5 @@ Records
   opens against how often its data changes, on the workload.
 - r22_accumulator_and_slvt.rst: why the accumulator loop lost slack and the
   SLVT share rose in release 1.1, from the repairs' whole-design sizing.
+- r25_eco_loading_factor.rst: the damaged loading factor change routed on
+  two spare cells of release 1.2, nine nets rerouted, wires up to M7.
