@@ -293,6 +293,7 @@ target                        what it does
 ``make eco-eps-timing``       setup and hold into the shadow ``eps`` registers,
                               on the start and on the changed layout
 ``make eco-check-spares``     ``make check_spares`` on the changed DEF
+``make eco-wires``            ``eco/compare_wires.py`` on the two DEFs
 ``make eco-synth``            synthesis of the patched copy (run ``make
                               eco-copy`` first)
 ``make eco-equiv``            ``make check_equiv`` in the patched copy, on the

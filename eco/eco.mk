@@ -148,6 +148,11 @@ $(ECO_LAYOUT)/handoff/$(DESIGN).lef: $(ECO_LAYOUT)/handoff.inputs
 	BUILD=$(ECO_LAYOUT) HANDOFF_CORNER=TT HANDOFF_MODE=shift THREADS=$(PNR_THREADS) $(PNR_CMD) \
 	  -log $(ECO_LAYOUT)/handoff/handoff_shift.log flow/handoff.tcl
 
+# nets and layers that the change rerouted, and a check that cells, pins and grid stayed
+eco-wires: $(ECO_DEF)
+	$(PYTHON) eco/compare_wires.py $(ECO_START_DEF) $(ECO_DEF) --tech $(TECH_LEF) \
+	  2>&1 | tee $(ECO_LAYOUT)/final/compare_wires.log
+
 # the spare check on the changed layout, where two spares are now in use
 eco-check-spares: $(ECO_DEF)
 	$(MAKE) check_spares LAYOUT_DEF=$(ECO_DEF)

@@ -15,7 +15,10 @@ inverted reset ``net1968``, reset ``net1973``), proved the patched ``D`` of
 all 31 ``eps`` bits with the spares' Liberty functions, and chose two spares
 of cluster ``c01_r01``, 7.5 and 8.2 um at most from the five ``AO21``
 cells. It wrote 11 pin connections. On the changed DEF it refused, because
-the five ``D`` pins no longer match the released rule.
+the five ``D`` pins no longer match the released rule. Its spare search on
+the changed DEF no longer counts the two used spares as free, and gives
+``spare_c01_r01_nor2x1_0`` and ``spare_c01_r01_nand2x1_1`` as the next
+nearest.
 
 ``flow/eco_change.tcl`` rewired the 11 pins and routed the seven touched
 nets in 8 s of detailed routing. The first iteration left three spacing

@@ -1,9 +1,11 @@
-# Run from the patched copy (make eco-signoff), whose design.json, RTL and bench carry the
-# change. The layouts lie outside the copy, two folders up, in the tree's own build folder.
+# Loading factor ECO
+
 include = "signoff/helicon_bf.limits.toml"
 name = "helicon_bf_eco"
 design = "design.json"
 
+# Run in the patched copy (make eco-layout-signoff), whose design.json, RTL and bench carry the
+# change. The layouts lie outside the copy, two folders up, in the tree's own build folder.
 [vars]
 start = "../../helicon_bf"
 layout = "../../helicon_bf_eco"
