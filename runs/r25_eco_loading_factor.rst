@@ -29,8 +29,8 @@ markers (M2, M4, M6) and the second none::
   eco_change: 0 routing violations, 0 antenna violations
 
 The router also reports 8 markers among cells and supplies that it does
-not count (DRT-9916). The release route and hold repair stages report the
-same 8. With a spare inverter moved by one site during the route, the
+not count. The release route and hold repair stages report the same 8
+(tools/logs/r25_eco.txt). With a spare inverter moved by one site during the route, the
 script stopped with ``eco_change: 1 cells added, removed, moved or resized``.
 
 Wires
@@ -100,11 +100,9 @@ largest distance as in run r23 (33.9 um at most).
 The patched copy was synthesized (83,081 cells, 17,775 registers) and the
 project's equivalence proof of the changed layout's netlist against the
 patched RTL passed in about a minute. As a bad input, the release 1.2
-netlist against the patched RTL failed after about 19 minutes, with the
-first difference at a memory's write data in the solver::
-
-  equiv: pass the netlist equals the RTL with scan_en held at 0
-  [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+netlist against the patched RTL failed after about 19 minutes as not
+equivalent, with the first difference at a memory's write data in the
+solver (tools/logs/r25_eco.txt).
 
 Sign-off
 --------
