@@ -167,15 +167,15 @@ The 26 bits whose reset value is 0 take ``!rst & eps_usable & data[i]``
 whose reset value is 1 take ``AO21x1 (A1 = data[i], A2 = eps_usable, B =
 rst)``:
 
-==========  =========================  =============  ==================  ===================
-``eps``     register                   D net          D driver            place (um)
-==========  =========================  =============  ==================  ===================
-23          ``u_input.u_shadow.q[42]``  ``_042499_``  ``AO21x1 _112288_``  (35.96, 31.86)
-26          ``u_input.u_shadow.q[45]``  ``_042502_``  ``AO21x1 _112291_``  (36.61, 31.86)
-27          ``u_input.u_shadow.q[46]``  ``_042503_``  ``AO21x1 _112292_``  (36.07, 31.32)
-28          ``u_input.u_shadow.q[47]``  ``_042504_``  ``AO21x1 _112293_``  (36.29, 31.86)
-29          ``u_input.u_shadow.q[48]``  ``_042505_``  ``AO21x1 _112294_``  (36.13, 30.51)
-==========  =========================  =============  ==================  ===================
+==========  ===========================  =============  ====================  ===================
+``eps``     register                     D net          D driver              place (um)
+==========  ===========================  =============  ====================  ===================
+23          ``u_input.u_shadow.q[42]``   ``_042499_``   ``AO21x1 _112288_``   (35.96, 31.86)
+26          ``u_input.u_shadow.q[45]``   ``_042502_``   ``AO21x1 _112291_``   (36.61, 31.86)
+27          ``u_input.u_shadow.q[46]``   ``_042503_``   ``AO21x1 _112292_``   (36.07, 31.32)
+28          ``u_input.u_shadow.q[47]``   ``_042504_``   ``AO21x1 _112293_``   (36.29, 31.86)
+29          ``u_input.u_shadow.q[48]``   ``_042505_``   ``AO21x1 _112294_``   (36.13, 30.51)
+==========  ===========================  =============  ====================  ===================
 
 The change
 ~~~~~~~~~~
@@ -385,6 +385,7 @@ worst slacks, both modes, 3 corners      as release 1.2 (+16.7 ps setup at SS,
                                          +10.4 ps hold at TT)
 setup into the five bits at SS           +407.6 ps (+428.7 ps before)
 equivalence with the patched RTL         pass (the release netlist fails)
+sign-off frozen, equiv, routing, slack   pass, hold +7.5 ps at FF off the change
 spare check                              pass, two spares in use
 =======================================  ==========================================
 
@@ -498,10 +499,11 @@ change is made.
 What is open
 ------------
 
-- The changed layout has passed the sign-off equivalence and routing checks
-  and the project's own timing, spare and equivalence checks, but not a full
-  sign-off run: DRC, LVS, slack, electrical, gate simulation and power were
-  not run on it, and the fault runs are left out of its configuration.
+- The changed layout has passed the sign-off frozen, equivalence, routing,
+  slack and electrical checks and the project's own timing, spare and
+  equivalence checks, but not a full sign-off run: DRC, LVS, IR drop, power
+  and gate simulation were not run on it, and the fault runs are left out of
+  its configuration.
 - The patched copy was not taken through the gate-level simulation or
   the lock comparison. The patch changes the locked testbench and cases, so
   the release that carries it must renew the lock.
