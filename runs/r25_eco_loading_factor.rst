@@ -108,31 +108,44 @@ Sign-off
 --------
 
 ``signoff/helicon_bf_eco.toml`` runs in the patched copy (``make
-eco-layout-signoff``). ``signoff validate`` accepts it. A run of
-``--only frozen,routing,equiv``:
+eco-layout-signoff``). ``signoff validate`` accepts it. The first run, of
+``--only frozen,routing,equiv``, failed the frozen check on M1::
 
-=========  ========  =====================================================
-check      verdict   detail
-=========  ========  =====================================================
-equiv      pass      6 of 6 items, against the resynthesized netlist
-routing    pass      6 of 6 items, 0 router violations
-frozen     fail      12 of 13 items, 6 changes on M1 (new VIA12s)
-=========  ========  =====================================================
+  fail layer/M1: 6 changes: _027582_ (VIA12 new at 32.697 34.605), _028062_ (VIA12 new at 32.805 34.677), ...
 
-The figures were ``cells_added``, ``cells_removed``, ``cells_resized`` and
-``cells_moved`` 0, and ``nets_rerouted`` 9 against the bound of 14. The
-first draft froze M1, because the router draws no M1 wire. The frozen check
-counts the lower enclosure of each new VIA12 on a cell pin as an M1 change,
-so M1 is now free.
-With M1 free, ``--only frozen`` passed 12 of 12 items.
+The draft froze M1, because the router draws no M1 wire, but the check
+counts the lower enclosure of each new VIA12 on a cell pin as an M1 change.
+With M1 free, a second run of ``--only
+frozen,routing,equiv,antenna,slack,electrical`` ended in ``SIGNOFF
+PARTIAL`` with every check that it ran passed:
+
+============  ========  =================================================
+check         verdict   detail
+============  ========  =================================================
+frozen        pass      12 of 12 items
+equiv         pass      6 of 6 items, against the resynthesized netlist
+routing       pass      6 of 6 items, 0 router violations
+slack         pass      33 of 33 items
+electrical    pass      13 of 13 items
+antenna       N/A       the kit has no antenna rules
+============  ========  =================================================
+
+Its figures were ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` 0, and ``nets_rerouted`` 9 against the bound of 14. Sign-off
+reads setup at +21.8 ps (func, SS) and hold at +7.5 ps (FF, both modes).
+The worst hold path runs from ``scan_in[7]`` into the port register
+``u_input.u_port.q[22]``, and no net of the change lies on it.
+``signoff run signoff/helicon_bf.toml --only slack`` on the release 1.2
+layout, in the same session, gives setup +21.8 ps and hold +7.0 ps on the
+same path, so the change moved no worst slack by more than 0.5 ps. Note
+that the release itself reads hold at FF 3 ps under the flow's 10 ps aim.
 
 Not examined
 ------------
 
 - The goals were not judged, because they need the checks that this run
   left out. The figures above were read against their bounds by hand.
-- The full sign-off run of the changed layout, with DRC, LVS, the slack
-  and electrical checks, gate simulation and the bench in the copy, was not
-  made. The fault runs of the release configuration are left out of the
+- The full sign-off run of the changed layout, with DRC, LVS, IR drop,
+  power, gate simulation and the bench in the copy, was not made. The fault runs of the release configuration are left out of the
   ECO configuration.
 - The lock is not renewed. The patch changes the locked bench and cases.
