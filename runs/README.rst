@@ -209,6 +209,15 @@ The records below the table give the cause and the fix of each.
      - not run
      - 0 judged markers
      - not run
+   * - r26 loading factor change, metal-only ECO on release 1.2
+     - edcd2a4 (layout read, then changed)
+     - ECO route, timing by corner, hand-off views, GDS
+     - +16.7
+     - 0
+     - +10.4 (TT)
+     - not run
+     - 0 router, deck not run
+     - as release 1.2, no cell changed
 
 Records
 -------
@@ -251,3 +260,5 @@ Records
   ``--release``, and hold at FF under the block's margin.
 - r25_drc_windows_1_2.rst: the sign-off DRC with further seeds over the
   windows of release 1.2's layout, and the windows left unchecked.
+- r26_eco_loading_factor.rst: the damaged loading factor change routed on
+  two spare cells of release 1.2, nine nets rerouted, wires up to M7.
