@@ -762,8 +762,9 @@ leaves free at 70% routed utilization. The outline stays as frozen.
 ``make check_spares`` reads the final DEF and gives, for each kind, the
 number of free spares (inputs on their cluster's tie net, outputs open) and
 the largest distance from any logic cell to the nearest one, and fails when
-a kind is missing, a cluster lacks part of its mix, or a distance passes
-the bound. It measures Manhattan distance between placement origins, so it
+a kind is missing, a cluster lacks part of its mix, a spare input is on no
+net, or a distance passes the bound. A spare whose pins were connected by
+a change is listed as in use and left out of the distances. It measures Manhattan distance between placement origins, so it
 can be off by a cell's width.
 
 RTL freeze
