@@ -35,7 +35,9 @@ seed 8   pass    0               62       18           233
 seed 13  pass    0               62       7            240
 seed 24  pass    0               62       5            245
 seed 9   pass    0               62       8            253
-BATCH4_ROWS
+seed 20  pass    0               62       4            257
+seed 22  pass    0               62       3            260
+seed 23  pass    0               62       2            262
 =======  ======  ==============  =======  ===========  ==========
 
 The default draw is the whole sign-off run of release 1.2 (run r24).
@@ -43,7 +45,69 @@ The default draw is the whole sign-off run of release 1.2 (run r24).
 Windows left
 ------------
 
-WINDOWS_LEFT
+Together the 13 runs (the default draw and 12 seeds) checked 262 of the
+308 windows. Windows are named column.row, counted from the die's south-west
+corner, each 9.74 um wide and 9.57 um high. No draw made reached the 46
+windows below. The share under macros is taken from the release DEF and
+the macros' LEF. Forty of them lie over or beside the macros and their
+channels. Six lie in the standard-cell area (1.0, 1.3, 10.3, 15.7, 19.7 and
+8.8, with at most 6% under macros) and carry the same kinds of cells and
+wires as the windows checked around them, but they were not checked.
+
+=======  ==============
+window   under macros
+=======  ==============
+0.0      60%
+1.0      6%
+2.0      66%
+5.0      50%
+6.0      77%
+7.0      59%
+8.0      77%
+16.0     44%
+0.1      78%
+2.1      86%
+6.1      100%
+7.1      76%
+8.1      100%
+15.1     47%
+16.1     57%
+0.2      78%
+2.2      86%
+6.2      100%
+7.2      76%
+8.2      100%
+1.3      1%
+6.3      100%
+7.3      76%
+8.3      100%
+10.3     0%
+7.4      47%
+8.4      62%
+15.7     0%
+19.7     0%
+8.8      0%
+16.10    42%
+7.11     29%
+15.11    47%
+16.11    57%
+5.12     100%
+6.12     67%
+7.12     60%
+8.12     100%
+15.12    47%
+16.12    57%
+5.13     77%
+6.13     52%
+7.13     46%
+8.13     77%
+15.13    36%
+16.13    44%
+=======  ==============
+
+Run r18 left 27 windows after 40 draws, 25 of them run in full, on release
+1.0.1's layout. This run stopped at 13 draws for time, so more windows are
+left. No marker had to be fixed, so no layout change followed.
 
 Command
 -------
