@@ -74,10 +74,17 @@ layout-checks: layout-signoff
 
 include scripts/ci.mk
 
-# every level from a clean checkout to GDS, the whole sign-off run and the project's own checks,
-# each with its output kept for the sign-off record; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# Every level from a clean checkout to GDS, the whole sign-off run and the project's own checks,
+# each with its output kept for the sign-off record; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# make signoff builds release 1.2 and signs it off (signoff-base), then carries the loading factor
+# change into its layout and signs that off (signoff-eco, eco/eco.mk). With -k both run; with -j2
+# they run side by side once the release layout is built.
 SIGNOFF_FLAGS ?=
-signoff: handoff
+signoff:
+	$(MAKE) signoff-base signoff-eco
+
+.PHONY: signoff-base release-base
+signoff-base: handoff
 	@mkdir -p $(REPORTS)
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out $(REPORTS)/signoff -j $(SIGNOFF_JOBS) 2>&1 | tee $(REPORTS)/signoff.log || status=1; \
@@ -87,8 +94,11 @@ signoff: handoff
 	[ $$checks = 0 ] || status=1; \
 	exit $$status
 
-# release run on the same build, after make signoff
+# release runs on the same builds, after make signoff: release 1.2, then release 1.2.1
 release:
+	$(MAKE) release-base eco-release
+
+release-base:
 	$(SIGNOFF) run $(CONFIG) --release --out $(REPORTS)/release -j $(SIGNOFF_JOBS) 2>&1 | tee $(REPORTS)/release.log
 
 # sign-off record of a run, from its report and the checks that followed it

@@ -32,9 +32,19 @@ define eco_unpack
 	  echo "ECO: rejected hunks left in $(1)"; exit 1; fi
 endef
 
+# The sign-off command compares a project with the locked files in the folder beside it, under
+# shared/lock (signoff help project, lock). The copy is given the tree's own copies of those
+# files, which the release run compares with the lock, so that the copy is held to the same lock.
+ECO_LOCKED = signoff/helicon_bf.limits.toml tb/README.rst tb/helicon_bf_tb.sv tb/tb.mk \
+  tests/cases/README.rst $(sort $(wildcard tests/cases/*/*.hex))
+ECO_LOCK = $(ECO_BUILD)/shared/lock
+
 eco-copy:
 	$(call eco_unpack,$(ECO_COPY),$(ECO_PATCHES))
-	@echo "patched copy in $(ECO_COPY)"
+	rm -rf $(ECO_LOCK)
+	mkdir -p $(ECO_LOCK)
+	git archive $(ECO_REF) $(ECO_LOCKED) | tar -x -C $(ECO_LOCK)
+	@echo "patched copy in $(ECO_COPY), the $(words $(ECO_LOCKED)) locked files of $(ECO_HEAD) in $(ECO_LOCK)"
 
 # model self-checks in the copy, stored cases against the patched generator included
 eco-model:
@@ -187,3 +197,67 @@ eco-layout-signoff: $(ECO_DEF)
 	  -D start=$(abspath $(ECO_START_BUILD)) -D layout=$(abspath $(ECO_LAYOUT)) \
 	  --out $(CURDIR)/build/reports/eco_layout -j $(ECO_SIGNOFF_JOBS) 2>&1 | tee $(CURDIR)/build/reports/eco_layout.log; \
 	  exit $${PIPESTATUS[0]}
+
+# The project's own checks on the changed layout, run in the patched copy, whose RTL, synthesized
+# netlist and equivalence hints are the patched ones. The floorplan is the start's, which the
+# change keeps.
+ECO_CHECKS_VARS = LAYOUT_DEF=$(abspath $(ECO_DEF)) LAYOUT_SPEF=$(abspath $(ECO_LAYOUT))/final/$(DESIGN).spef \
+  FLOORPLAN_DEF=$(abspath $(ECO_START_BUILD))/floorplan/$(DESIGN).def \
+  SCAN_CHAINS=$(abspath $(ECO_LAYOUT))/final/scan_chains.tsv \
+  CHECKS_BUILD=$(abspath $(ECO_LAYOUT))/checks/final HANDOFF=$(abspath $(ECO_LAYOUT))/handoff
+
+.PHONY: eco-checks eco-signoff-run eco-release eco-record eco-record-rows signoff-eco
+eco-checks:
+	@mkdir -p build/reports
+	status=0; \
+	$(MAKE) -C $(ECO_COPY) -k checks $(ECO_CHECKS_VARS) 2>&1 | tee build/reports/eco_checks.log; \
+	[ $${PIPESTATUS[0]} = 0 ] || status=1; \
+	echo "checks: make ended with status $$status" | tee -a build/reports/eco_checks.log; \
+	exit $$status
+
+# The whole sign-off run of signoff/helicon_bf_eco.toml in the patched copy, and its release run.
+ECO_SIGNOFF_FLAGS ?=
+define eco_signoff_run
+	@mkdir -p build/reports
+	cd $(ECO_COPY) && $(SIGNOFF) run signoff/helicon_bf_eco.toml $(1) \
+	  -D start=$(abspath $(ECO_START_BUILD)) -D layout=$(abspath $(ECO_LAYOUT)) \
+	  --out $(CURDIR)/build/reports/$(2) -j $(SIGNOFF_JOBS) 2>&1 | tee $(CURDIR)/build/reports/$(2).log; \
+	  exit $${PIPESTATUS[0]}
+endef
+
+eco-signoff-run:
+	$(call eco_signoff_run,$(ECO_SIGNOFF_FLAGS),eco_signoff)
+
+eco-release:
+	$(call eco_signoff_run,--release,eco_release)
+
+# After a run with ECO_SIGNOFF_FLAGS=--record, take its rows of runs/signoff.csv from the copy
+# into the tree, leaving the release's rows as they are.
+eco-record-rows:
+	@test -f $(ECO_COPY)/runs/signoff.csv || { echo "eco-record-rows: no $(ECO_COPY)/runs/signoff.csv"; exit 1; }
+	@grep -q '^helicon_bf_eco,' $(ECO_COPY)/runs/signoff.csv \
+	  || { echo "eco-record-rows: the copy's runs/signoff.csv has no helicon_bf_eco row"; exit 1; }
+	{ grep -v '^helicon_bf_eco,' runs/signoff.csv; grep '^helicon_bf_eco,' $(ECO_COPY)/runs/signoff.csv; } \
+	  > runs/signoff.csv.new
+	mv runs/signoff.csv.new runs/signoff.csv
+	@echo "eco-record-rows: $$(grep -c '^helicon_bf_eco,' runs/signoff.csv) rows of helicon_bf_eco in runs/signoff.csv"
+
+# sign-off record of the change's release run
+ECO_RECORD_RUN ?= eco_release
+ECO_RECORD_NAME ?= $(ECO_RECORD_RUN)
+eco-record:
+	$(PYTHON) scripts/signoff_record.py build/reports/$(ECO_RECORD_RUN)/report.json \
+	  build/reports/$(ECO_RECORD_RUN).log build/reports/eco_checks.log --run $(ECO_RECORD_NAME) \
+	  --commit $$(git rev-parse --short HEAD) --output doc/signoff_record_eco.rst
+
+# Release 1.2.1 from a tree whose build holds release 1.2: the patched copy and its synthesis,
+# the change on the release layout, its GDS, timing and views, then the whole sign-off run and the
+# project's checks. Both run, and the target fails when either does.
+signoff-eco: handoff
+	$(MAKE) eco-copy
+	$(MAKE) eco-synth
+	$(MAKE) eco-changes eco-layout eco-gds eco-timing eco-handoff
+	status=0; \
+	$(MAKE) eco-signoff-run || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
