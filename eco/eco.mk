@@ -261,3 +261,10 @@ signoff-eco: handoff
 	$(MAKE) eco-signoff-run || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
+
+# GDS layers that the change alters, against the release GDS; fails on any cell or instance
+# other than the router's vias that differs
+.PHONY: eco-masks
+eco-masks: $(ECO_LAYOUT)/final/$(DESIGN).gds
+	$(PYTHON_EXE) eco/compare_masks.py $(ECO_START_BUILD)/final/$(DESIGN).gds $< \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp 2>&1 | tee $(ECO_LAYOUT)/final/compare_masks.log

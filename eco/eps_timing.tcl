@@ -38,9 +38,19 @@ proc worst_into {pins kind} {
 
 report_checks -to $reset_one -path_delay max -format full_clock_expanded
 report_checks -to $reset_one -path_delay min -format full_clock_expanded
+set slacks [dict create setup_one [worst_into $reset_one max] hold_one [worst_into $reset_one min] \
+  setup_zero [worst_into $reset_zero max] hold_zero [worst_into $reset_zero min]]
 puts [format "eps_timing: %s %s reset-one bits setup %.1f ps, hold %.1f ps; other bits setup %.1f ps, hold %.1f ps" \
-  $label $process [worst_into $reset_one max] [worst_into $reset_one min] \
-  [worst_into $reset_zero max] [worst_into $reset_zero min]]
+  $label $process {*}[dict values $slacks]]
+
+# Hold every eps register to the flow's own margins, which are those of the release layout.
+set misses {}
+dict for {name slack} $slacks {
+  set margin [expr {[string match setup* $name] ? $setup_margin : $hold_margin}]
+  if {$slack < $margin} {
+    lappend misses [format "%s %.1f ps under the margin of %.1f ps" $name $slack $margin]
+  }
+}
 
 # paths through the two spares, on the changed layout alone
 foreach name {eco_eps_intact eco_eps_reset} {
@@ -55,3 +65,8 @@ foreach name {eco_eps_intact eco_eps_reset} {
   puts [format "eps_timing: %s %s through %s setup %.1f ps, hold %.1f ps, load slew at most %.1f ps" \
     $label $process $name $setup $hold $slew]
 }
+
+if {[llength $misses]} {
+  error "eps_timing: FAIL $label $process [join $misses {, }]"
+}
+puts "eps_timing: PASS $label $process every eps register within the margins (setup $setup_margin ps, hold $hold_margin ps)"

@@ -19,8 +19,13 @@ gds = "$layout/final/helicon_bf.gds"
 # Metal-only change on the release 1.2 layout. The change reroutes nine nets (seven whose pins it
 # changes and two that the router moved aside), with wires and vias on M2 to M7 and V1 to V6, so
 # those layers are free. M1 is free too, although the router draws no M1 wire, because each new
-# VIA12 on a cell pin has its lower enclosure on M1. V7 to V9, M8 and M9 hold the grid and its vias
-# alone, and Pad holds nothing, so they stay frozen.
+# VIA12 on a cell pin has its lower enclosure on M1. The other layers are frozen:
+#   V7   holds only the grid's vias from the M7 straps to the M8 mesh, since signals stop at M7
+#   M8   holds only the supply mesh
+#   V8   holds only the grid's vias between the M8 and M9 meshes
+#   M9   holds only the top supply mesh, where the bumps land
+#   V9   holds no shape in the block
+#   Pad  holds no shape in the block
 [frozen]
 start = "$start/final/helicon_bf.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]

@@ -1,5 +1,5 @@
 diff --git a/rtl/hbf_input_stage.sv b/rtl/hbf_input_stage.sv
-index ae2c18a..53cf91b 100644
+index ae2c18a..584f44f 100644
 --- a/rtl/hbf_input_stage.sv
 +++ b/rtl/hbf_input_stage.sv
 @@ -48,6 +48,7 @@ module hbf_input_stage (
@@ -14,8 +14,8 @@ index ae2c18a..53cf91b 100644
        write_row <= write_row + 3'd1;
  
    // sanitize configuration fields
-+  // A damaged eps (negative, -0, infinite or NaN) takes the reset loading factor,
-+  // while +0 and subnormals still ask for no loading.
++  // A damaged eps (sign bit set, infinite or NaN) takes the reset loading factor,
++  // while +0 and positive subnormals still ask for no loading.
    assign config_write = beat_valid && beat_type;
 -  assign eps_usable   = !beat_data[31] && beat_data[30:23] != 8'h00 && beat_data[30:23] != 8'hFF;
 -  assign config_eps   = eps_usable ? beat_data[30:0] : 31'h0;

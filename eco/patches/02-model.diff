@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 8c5d28f..117f6c9 100755
+index 8c5d28f..c7db61d 100755
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -161,6 +161,75 @@ def case_short(rng):
@@ -10,7 +10,7 @@ index 8c5d28f..117f6c9 100755
 +    stream = Stream()
 +    damaged = lambda eps, k, n: model.config_word(eps, k, n)
 +
-+    # one line for each class of eps, a usable one before every damaged one
++    # one line for each class of eps, most damaged ones after a usable one
 +    lines = [
 +        (fp_bits(2.0 ** -3), 1, 4),
 +        (fp.NEG_ZERO, 1, 4),

@@ -1,22 +1,23 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 5699086..776e2cf 100644
+index 5699086..4222227 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -69,8 +69,11 @@ Out-of-range fields are handled as follows.
+@@ -69,8 +69,12 @@ Out-of-range fields are handled as follows.
  
  - ``K`` of 5, 6 or 7 is taken as 4.
  - ``N = 0`` is taken as 65536.
 -- An ``eps`` that is negative (sign bit set, -0 included), infinite, NaN or
 -  subnormal is taken as +0.
-+- An ``eps`` of +0 or a subnormal ``eps`` is taken as +0, which means no
-+  loading.
-+- An ``eps`` that is negative (sign bit set, -0 included), infinite or NaN
-+  marks a damaged beat. Its ``eps`` is taken as the reset value, 1/64
-+  (0x3C800000), and its ``K`` and ``N`` are used as they are.
++- An ``eps`` of +0 or a positive subnormal (sign bit clear, exponent field
++  zero) is taken as +0, which means no loading.
++- An ``eps`` that is negative (sign bit set, -0 and negative subnormals
++  included), infinite or NaN marks a damaged beat. Its ``eps`` is taken as
++  the reset value, 1/64 (0x3C800000), and its ``K`` and ``N`` follow the
++  rules above.
  
  Lines
  ~~~~~
-@@ -141,6 +144,7 @@ configuration beat while a line is in progress    applies to the next line
+@@ -141,6 +145,7 @@ configuration beat while a line is in progress    applies to the next line
  two configuration beats before a line             the later one applies
  configuration beat between the beats of a         applies to that line if the line's first sample has not
  line's first sample                               yet received its last beat, else to the next line
@@ -25,18 +26,19 @@ index 5699086..776e2cf 100644
  FIFO full                                         ``in_ready`` is low; no beat is lost
  output buffer full                                solver programs and then frames wait; nothing is lost
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 04bc8ba..cd5d3c2 100644
+index 56e411f..2f59038 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -259,8 +259,10 @@ stage counts beats and samples. When the last beat of a sample is written
+@@ -259,8 +259,11 @@ stage counts beats and samples. When the last beat of a sample is written
  it marks the slot full and, for a line's first sample, copies the shadow
  configuration into the line configuration that travels with the sample.
  Configuration beats therefore never wait, and the last one before a line's
 -first sample applies to that line. Sample beats wait at the FIFO output
 -while the ``next`` slot is full.
 +first sample applies to that line. Before the shadow configuration is
-+loaded, a damaged ``eps`` (negative, -0, infinite or NaN) is replaced by the
-+reset value 1/64 and a subnormal one by +0, as the interface document gives.
++loaded, a damaged ``eps`` (sign bit set, so -0 and negative subnormals too,
++infinite or NaN) is replaced by the reset value 1/64, and a positive
++subnormal one by +0, as the interface document gives.
 +Sample beats wait at the FIFO output while the ``next`` slot is full.
  
  Register file (``hbf_regfile``)
