@@ -229,6 +229,192 @@ memory's own enable pin, so the gates add no spurious write after reset. The
 saving per pin is right, since an enabled cycle charges both edges and a
 gated cycle neither.
 
+Review of the damaged loading factor change
+-------------------------------------------
+
+The change makes a damaged configuration beat load the reset loading factor,
+and is carried into release 1.2 as a metal-only ECO on two spare cells
+(eco/). It was reviewed in the same way, with only the change request, the
+patch and the ECO plan in hand, and no result of any run. The review was
+made after run r26 had drawn the change on a working copy of the layout and
+before its sign-off runs, so its cases were put to the drawn layout as it
+stood. It found no fault in the change's logic. The faults were in how the
+change is signed off and in the documents' wording.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - ER-1
+     - high
+     - The plan gave no DRC, LVS or sign-off timing run of the changed
+       layout. Its only sign-off target ran the frozen, routing and equiv
+       checks, while the router redraws whole nets of up to 37 loads
+       (``net1973``), so a short or spacing fault that the router misses
+       would pass every step the plan named.
+     - The whole sign-off run of the change's configuration, every group
+       included, is the release gate, and ``make signoff`` runs it.
+     - Run r27 (the change's whole sign-off run): drc, lvs, slack,
+       electrical, clocks and the rest.
+   * - ER-2
+     - medium
+     - No target simulated the changed layout's netlist, although the
+       change request asks for bit-exact outputs on it. The ``eps``,
+       ``range`` and ``reset`` runs were only made on the patched RTL.
+     - The sign-off gate simulation of the change's configuration, with the
+       patched bench.
+     - Run r27, gatesim: every bench run on the resynthesized and the
+       changed final netlist.
+   * - ER-3
+     - medium
+     - For ``eps`` = 0x807FFFFF (a negative subnormal) the patched interface
+       document gave two answers, +0 by the subnormal rule and 1/64 by the
+       negative rule. The model, the RTL and the cases give 1/64.
+     - The subnormal rule now names positive subnormals, and the damaged
+       rule names negative subnormals, in the interface document, the
+       specification and the RTL comment.
+     - ``eps`` case line 11, ``range`` line 6 and the configuration checks
+       of the model, which pinned the behaviour already.
+   * - ER-4
+     - low
+     - "its ``K`` and ``N`` are used as they are" reads as K = 7 staying 7
+       on a damaged beat, where the rules take it as 4.
+     - The document says that they follow the rules above.
+     - ``eps`` case line 11 (K = 7 gives one output from nine samples).
+   * - ER-5
+     - low
+     - The case's description said that a usable ``eps`` comes before every
+       damaged line. The +inf line follows +0 and the -inf line a subnormal
+       taken as +0.
+     - Wording corrected. The test loses nothing, because +0 differs from
+       1/64 as well: a model that keeps the previous ``eps`` on a damaged
+       beat misses 24 ``eps`` outputs.
+     - ``eps`` case.
+   * - ER-6
+     - low
+     - The ``[frozen]`` table gave one reason for all the frozen layers,
+       where the change request asks for a reason for each.
+     - A reason for each of V7, M8, V8, M9, V9 and Pad in the configuration.
+     - The sign-off frozen check of run r27 (layers).
+   * - ER-7
+     - low
+     - ``make eco-eps-timing`` printed slacks with no criterion, so it could
+       not fail.
+     - It now holds the ``eps`` registers to the flow's margins (setup 0 ps,
+       hold 10 ps) and fails under them. It failed once with a hold margin
+       of 50 ps (39.9 ps at FF).
+     - ``make eco-eps-timing`` on the changed layout: reset-one bits setup
+       +407.6 ps at SS and hold +39.9 ps at FF.
+
+The review also worked these points and found them sound. Bit ``i`` of
+``eps`` is register ``q[19 + i]`` of the shadow bank, and 0x3C800000 sets
+bits 23 and 26 to 29. The ECO logic gives ``rst | damaged | (usable &
+data)`` on each of those five bits, which an exhaustive evaluation against
+the patched RTL over every input of the cone confirmed for all 31 bits,
+while the wrong reset polarity gave 1,280 mismatches. Hold on the five D
+pins can only improve, because the reset passes one gate more and the data
+path is unchanged. Scan is untouched. The chosen spares lie 7.5 and 8.2 um
+from the five ``AO21`` cells, and the change touches exactly seven nets.
+Deliberately wrong RTL (a sign cleared with the magnitude kept, NaN
+recognised by two encodings only, the new gate fed from the reset instead of
+its inverse) and about twenty wrong model rules were each caught by the
+``eps`` case and the model's configuration checks.
+
+These cases were written with the patch and the ECO plan, before the
+review, by working the change request through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - EP-1
+     - high
+     - ``eps = -0`` (0x80000000) has a zero exponent. A sanitizer that tests
+       the exponent for zero before the sign gives +0, the old result.
+     - The sign bit makes a beat damaged whatever its exponent.
+     - ``eps`` case, line 1 and the first-sample line with -0 at beat 7;
+       ``range`` case; configuration checks of ``model/test_model.py``.
+   * - EP-2
+     - high
+     - A negative subnormal (0x807FFFFF) meets the same trap as -0.
+     - As EP-1.
+     - ``eps`` case, line 11 (also ``K = 7``); ``range`` case.
+   * - EP-3
+     - medium
+     - A NaN check that compares with 0x7FC00000 misses a NaN with a payload
+       or a signalling or negative NaN.
+     - The rule looks at the exponent (all ones) and the sign only.
+     - ``eps`` case: 0x7FC12345, 0xFFA00001, 0xFFC00000 and 0x7F800001.
+   * - EP-4
+     - medium
+     - An implementation that clears the sign and keeps the magnitude gives
+       1/64 for ``eps = -1/64``, so that value alone proves nothing.
+     - The case uses -0.25, -1.0, -2.0 and -inf as well.
+     - ``eps`` case, lines 3 and 15 and the back-to-back and first-sample
+       lines.
+   * - EP-5
+     - medium
+     - A damaged beat could be taken as "keep the previous eps", which a
+       case with 1/64 before it would not catch.
+     - Ten of the twelve damaged lines follow a usable ``eps`` other than
+       1/64, and the +inf and -inf lines follow an ``eps`` taken as +0.
+     - ``eps`` case.
+   * - EP-6
+     - medium
+     - A damaged beat at a line boundary, inside a line's last sample,
+       between the beats of a line's first sample or just before its last
+       beat must follow the line rules like any other beat.
+     - No change: the line rules act on the shadow configuration after the
+       sanitizer.
+     - ``eps`` case under the bench's own line analysis and count check;
+       the input stage unit bench's random ``eps`` values, negative
+       subnormals included.
+   * - EP-7
+     - medium
+     - ``K`` and ``N`` of a damaged beat must still apply, or the window
+       count of the line changes.
+     - Only ``eps`` is replaced.
+     - ``eps`` case, damaged beats with ``K`` of 0, 2 and 7 and ``N`` of 3
+       to 9.
+   * - EP-8
+     - medium
+     - After the ECO the reset of ``eps`` bits 23 and 26 to 29 passes through
+       the new NAND2. A wrong polarity of the reset net would clear them at
+       reset, and only lines that use the reset configuration show it.
+     - The inverted reset net is chosen by function, and every bit's D is
+       checked at reset.
+     - ``find_eps_logic.py``, and the runs ``reset`` and ``reset_cycles``
+       in the sign-off gate simulation of the changed layout (run r27).
+   * - EP-9
+     - medium
+     - The damaged term reaches the five D pins through NOR2 and NAND2 after
+       the exponent's AND5, where ``eps_usable`` goes through OR3 and INV,
+       and the reset is one gate later than before. The shadow bank's setup
+       and hold change, and the line bank's do not.
+     - None needed. The five bits keep over 400 ps of setup at SS.
+     - ``make eco-eps-timing``: setup +407.6 ps at SS (+428.7 ps before),
+       hold +39.9 ps at FF (+40.0 ps before); the sign-off slack check of
+       run r27.
+   * - EP-10
+     - low
+     - The spare cells may sit far from the bank, and a long net from the
+       NAND2 to five pins adds delay.
+     - Spare cells within about 10 um of the five AO21 cells; a ``BUFx2``
+       if needed.
+     - The spares of cluster ``c01_r01`` lie 7.5 and 8.2 um from the five
+       cells, so no buffer was needed (``eps_changes.txt``, run r26).
+
+
 State
 -----
 

@@ -408,94 +408,6 @@ freezes V7 to V9, M8, M9 and Pad. The goals hold the cell changes at 0 and
 the rerouted nets at 14: the seven nets that the change must route, and one
 neighbour moved aside for each.
 
-Review cases
-------------
-
-This section is a draft, to be added to the design review document when the
-change is made.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 8 36 30 20
-
-   * - id
-     - severity
-     - failing case
-     - fix
-     - covered by
-   * - EP-1
-     - high
-     - ``eps = -0`` (0x80000000) has a zero exponent. A sanitizer that tests
-       the exponent for zero before the sign gives +0, the old result.
-     - The sign bit makes a beat damaged whatever its exponent.
-     - ``eps`` case, line 1 and the first-sample line with -0 at beat 7;
-       ``range`` case; configuration checks of ``model/test_model.py``.
-   * - EP-2
-     - high
-     - A negative subnormal (0x807FFFFF) meets the same trap as -0.
-     - As EP-1.
-     - ``eps`` case, line 11 (also ``K = 7``); ``range`` case.
-   * - EP-3
-     - medium
-     - A NaN check that compares with 0x7FC00000 misses a NaN with a payload
-       or a signalling or negative NaN.
-     - The rule looks at the exponent (all ones) and the sign only.
-     - ``eps`` case: 0x7FC12345, 0xFFA00001, 0xFFC00000 and 0x7F800001.
-   * - EP-4
-     - medium
-     - An implementation that clears the sign and keeps the magnitude gives
-       1/64 for ``eps = -1/64``, so that value alone proves nothing.
-     - The case uses -0.25, -1.0, -2.0 and -inf as well.
-     - ``eps`` case, lines 3 and 15 and the back-to-back and first-sample
-       lines.
-   * - EP-5
-     - medium
-     - A damaged beat could be taken as "keep the previous eps", which a
-       case with 1/64 before it would not catch.
-     - Every damaged line follows a usable ``eps`` other than 1/64.
-     - ``eps`` case.
-   * - EP-6
-     - medium
-     - A damaged beat at a line boundary, inside a line's last sample,
-       between the beats of a line's first sample or just before its last
-       beat must follow the line rules like any other beat.
-     - No change: the line rules act on the shadow configuration after the
-       sanitizer.
-     - ``eps`` case under the bench's own line analysis and count check;
-       the input stage unit bench's random ``eps`` values, negative
-       subnormals included.
-   * - EP-7
-     - medium
-     - ``K`` and ``N`` of a damaged beat must still apply, or the window
-       count of the line changes.
-     - Only ``eps`` is replaced.
-     - ``eps`` case, damaged beats with ``K`` of 0, 2 and 7 and ``N`` of 3
-       to 9.
-   * - EP-8
-     - medium
-     - After the ECO the reset of ``eps`` bits 23 and 26 to 29 passes through
-       the new NAND2. A wrong polarity of the reset net would clear them at
-       reset, and only lines that use the reset configuration show it.
-     - The inverted reset net is chosen by function, and every bit's D is
-       checked at reset.
-     - ``find_eps_logic.py``; runs ``reset`` and ``reset_cycles`` in the
-       gate-level simulation of the changed layout.
-   * - EP-9
-     - medium
-     - The damaged term reaches the five D pins through NOR2 and NAND2 after
-       the exponent's AND5, where ``eps_usable`` goes through OR3 and INV,
-       and the reset is one gate later than before. The shadow bank's setup
-       and hold change, and the line bank's do not.
-     - None yet.
-     - Open: the sign-off ``slack`` check on the changed layout.
-   * - EP-10
-     - low
-     - The spare cells may sit far from the bank, and a long net from the
-       NAND2 to five pins adds delay.
-     - Spare cells within about 10 um of the five AO21 cells; a ``BUFx2``
-       if needed.
-     - Open: placement of spare cells in the layout that carries the ECO.
-
 What is open
 ------------
 
