@@ -370,7 +370,8 @@ DEF it failed with ``FAIL COMPONENTS differ``.
 Results on release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Run r26 gives the details. In short:
+Runs r26 (the layout change) and r27 (the whole sign-off run) give the
+details. In short:
 
 =======================================  ==========================================
 figure                                   changed layout
@@ -378,45 +379,111 @@ figure                                   changed layout
 cells added, removed, moved, resized     0, 0, 0, 0
 nets added                               2 (``eco_eps_intact``, ``eco_eps_reset``)
 nets rerouted                            9 (7 touched, 2 moved aside by the router)
-layers with changed wires or vias        V1 to V6, M2 to M7, and M1 by the VIA12
-                                         enclosures alone
+GDS layers changed                       13: M1 (VIA12 enclosures alone), M2 to
+                                         M7, V1 to V6
 routing and antenna violations           0 and 0
-worst slacks, both modes, 3 corners      as release 1.2 (+16.7 ps setup at SS,
-                                         +10.4 ps hold at TT)
 setup into the five bits at SS           +407.6 ps (+428.7 ps before)
+hold into the five bits at FF            +39.9 ps (+40.0 ps before)
 equivalence with the patched RTL         pass (the release netlist fails)
-sign-off frozen, equiv, routing, slack   pass, hold +7.5 ps at FF off the change
+whole sign-off run                       28 checks pass, the lock fails (below)
 spare check                              pass, two spares in use
 =======================================  ==========================================
 
 The sign net and the reset net reach M7, and the change routes them afresh,
-so it needs every signal layer. Only V7 to V9, M8, M9 and Pad stay as they
-were.
+so it needs every signal layer. ``make eco-masks`` compares the two GDS
+files and finds shapes and vias changed on these layers alone, all in the
+top cell, with every cell and every instance other than the router's vias
+as it was:
+
+==========  ===================  =====================
+layer       shapes only in 1.2   shapes only in 1.2.1
+==========  ===================  =====================
+M1          9                    11
+M2          60                   69
+M3          68                   100
+M4          55                   81
+M5          60                   58
+M6          31                   30
+M7          10                   10
+V1          9                    11
+V2          22                   28
+V3          17                   31
+V4          16                   16
+V5          13                   12
+V6          6                    6
+==========  ===================  =====================
+
+The front-end layers, V0, V7 to V9, M8, M9 and Pad are unchanged. With the
+release 1.1 GDS in place of the changed one, the script failed with 464,456
+differences in cells and instances.
 
 Sign-off configuration
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/helicon_bf_eco.toml`` judges the changed layout. The design and
-bench that it must judge are the patched copy's, so you run it from inside
+bench that it must judge are the patched copy's, so it is run from inside
 the copy, where ``eco-copy`` has put it with the rest of the tree. Its
-``[vars]`` give the two layouts relative to the copy, and ``make
-eco-layout-signoff`` passes their absolute paths with ``-D``. It includes
-the release limits and takes the resynthesized patched netlist as
-``files.synth``. Its ``[frozen]`` table starts from the release 1.2 DEF,
-keeps the base layers, pins, pin order, outline, ports and clock tree, and
-freezes V7 to V9, M8, M9 and Pad. The goals hold the cell changes at 0 and
-the rerouted nets at 14: the seven nets that the change must route, and one
-neighbour moved aside for each.
+``[vars]`` give the two layouts relative to the copy, and the make targets
+pass their absolute paths with ``-D``. It includes the release limits and
+takes the resynthesized patched netlist as ``files.synth``. Its
+``[frozen]`` table starts from the release 1.2 DEF, keeps the base layers,
+pins, pin order, outline, ports and clock tree, and freezes V7 to V9, M8,
+M9 and Pad, with a reason for each layer. The goals hold the cell changes at
+0, the rerouted nets at 14 (the seven nets that the change must route, and
+one neighbour moved aside for each) and the power at 100 mW, as for the
+release. The fault runs are left out, because they damage the hand-off views
+and spare cells of the release build and test the project's own checks,
+which the change leaves as they were.
+
+=========================  ===============================================================
+target                     what it does
+=========================  ===============================================================
+``make eco-signoff-run``   the whole run, into ``build/reports/eco_signoff``
+                           (``ECO_SIGNOFF_FLAGS=--record`` renews its figures)
+``make eco-checks``        ``make checks`` in the copy on the changed layout, the start's
+                           floorplan and the copy's synthesized netlist
+``make eco-release``       the release run, into ``build/reports/eco_release``
+``make eco-record-rows``   takes the copy's ``helicon_bf_eco`` rows of ``runs/signoff.csv``
+                           into the tree
+``make eco-record``        the sign-off record of the release run
+``make signoff-eco``       everything above but the release run, from the copy to the
+                           project's checks, on a tree that holds release 1.2
+=========================  ===============================================================
+
+The sign-off command compares a project with the locked files in the folder
+beside it. ``eco-copy`` therefore puts the tree's own copies of the 29 locked
+files, which the release run compares with the lock, in
+``build/eco/shared/lock``, so that the copy is held to the same lock as the
+tree.
+
+The lock
+~~~~~~~~
+
+The change request changes what five locked files state, and the copy
+carries the new versions:
+
+==============================  =================================================
+file                            change
+==============================  =================================================
+``tests/cases/range/out.hex``   17 of the 39 expected outputs, in 6 of 10 lines
+``tb/helicon_bf_tb.sv``         the run ``+test=eps`` reads case ``eps``
+``tb/tb.mk``                    ``test=eps`` in the list of runs
+``tb/README.rst``               the run ``+test=eps`` in the table of runs
+``tests/cases/README.rst``      the ``eps`` case and the changed ``range`` case
+==============================  =================================================
+
+The lock check of the change's configuration therefore fails, and the
+sign-off command does not accept a lock item on the pending list. Every other
+check of run r27 passed. Release 1.2.1 needs the lock renewed with these
+five files, and until then its sign-off and release runs end in ``SIGNOFF
+FAIL`` on the lock alone.
 
 What is open
 ------------
 
-- The changed layout has passed the sign-off frozen, equivalence, routing,
-  slack and electrical checks and the project's own timing, spare and
-  equivalence checks, but not a full sign-off run: DRC, LVS, IR drop, power
-  and gate simulation were not run on it, and the fault runs are left out of
-  its configuration.
-- The patched copy was not taken through the gate-level simulation or
-  the lock comparison. The patch changes the locked testbench and cases, so
-  the release that carries it must renew the lock.
+- The lock holds the release 1.2 testbench and cases, so the change's
+  configuration fails its lock check (above).
 - The runs at ``LANES = 1`` and 3 were not made on the copy.
+- ``make eco-layout-signoff`` remains as a quick subset of the checks
+  (frozen, routing, equiv by default) while you work on the change. It is
+  not the release gate.

@@ -23,6 +23,8 @@ def main():
     parser.add_argument("start", help="GDS of the released layout")
     parser.add_argument("changed", help="GDS of the changed layout")
     parser.add_argument("--layers", required=True, help="the kit's KLayout layer properties (.lyp)")
+    parser.add_argument("--windows", nargs=2, type=int, metavar=("COLUMNS", "ROWS"),
+                        help="also list the windows of a COLUMNS x ROWS grid over the die that the changes touch")
     args = parser.parse_args()
 
     # read the layer names from the kit's layer properties
@@ -54,11 +56,14 @@ def main():
     def begin_layer(info, index_a, index_b):
         state["layer"] = layer_name(names, info)
 
+    boxes = []
+
     def shape_only(kind):
         def count(shape, *rest):
             key = (state["layer"], kind)
             counts[key] = counts.get(key, 0) + 1
             cells.add(state["cell"])
+            boxes.append(shape.bbox())
         return count
 
     diff.on_begin_cell(begin_cell)
@@ -82,6 +87,7 @@ def main():
                 key = (layer, kind)
                 counts[key] = counts.get(key, 0) + array.size()
             cells.add(state["cell"])
+            boxes.append(array.bbox(layout))
         return count
 
     diff.on_instance_in_a_only(instance_only(layouts[0], "start"))
@@ -99,6 +105,18 @@ def main():
     for layer in layers:
         say(f"{layer:<16} {counts.get((layer, 'start'), 0):>12} {counts.get((layer, 'changed'), 0):>14}")
     say(f"shapes differ in cells: {', '.join(sorted(cells)) if cells else 'none'}")
+    if args.windows and boxes:
+        columns, rows = args.windows
+        die = layouts[0].top_cell().bbox()
+        width = die.width() / columns
+        height = die.height() / rows
+        windows = set()
+        for box in boxes:
+            for column in range(int((box.left - die.left) // width), int((box.right - die.left) // width) + 1):
+                for row in range(int((box.bottom - die.bottom) // height), int((box.top - die.bottom) // height) + 1):
+                    windows.add((min(column, columns - 1), min(row, rows - 1)))
+        names = [f"{column}.{row}" for row, column in sorted((row, column) for column, row in windows)]
+        say(f"windows touched ({columns} x {rows}, column.row from the south-west): {' '.join(names)}")
     for line in other[:10]:
         say(f"differs: {line}")
     if other:

@@ -251,20 +251,21 @@ eco-record:
 	  --commit $$(git rev-parse --short HEAD) --output doc/signoff_record_eco.rst
 
 # Release 1.2.1 from a tree whose build holds release 1.2: the patched copy and its synthesis,
-# the change on the release layout, its GDS, timing and views, then the whole sign-off run and the
-# project's checks. Both run, and the target fails when either does.
+# the change on the release layout, its GDS, timing, views and changed masks, then the whole
+# sign-off run and the project's checks. Both run, and the target fails when either does.
 signoff-eco: handoff
 	$(MAKE) eco-copy
 	$(MAKE) eco-synth
-	$(MAKE) eco-changes eco-layout eco-gds eco-timing eco-handoff
+	$(MAKE) eco-changes eco-layout eco-gds eco-timing eco-handoff eco-masks
 	status=0; \
 	$(MAKE) eco-signoff-run || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
-# GDS layers that the change alters, against the release GDS; fails on any cell or instance
+# GDS layers that the change alters, against the release GDS, and the sign-off DRC windows (22 by
+# 14) that the changed shapes touch; fails on any cell or instance
 # other than the router's vias that differs
 .PHONY: eco-masks
 eco-masks: $(ECO_LAYOUT)/final/$(DESIGN).gds
 	$(PYTHON_EXE) eco/compare_masks.py $(ECO_START_BUILD)/final/$(DESIGN).gds $< \
-	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp 2>&1 | tee $(ECO_LAYOUT)/final/compare_masks.log
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --windows 22 14 2>&1 | tee $(ECO_LAYOUT)/final/compare_masks.log
