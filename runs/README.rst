@@ -218,6 +218,24 @@ The records below the table give the cause and the fix of each.
      - not run
      - 0 router, deck not run
      - as release 1.2, no cell changed
+   * - r27 loading factor change, whole sign-off run and DRC seeds
+     - 3257352 (patched copy)
+     - whole sign-off (lock fails), checks, DRC seeds 2, 3, 20, 24
+     - +21.8 (SS)
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0 router, 0 judged markers
+     - 15,351
+   * - r28 releases 1.2 and 1.2.1 from a clean checkout
+     - b7e6918
+     - GDS, ECO, both whole and release sign-off runs, checks
+     - +21.8 (SS)
+     - 0
+     - +7.0 (1.2), +7.5 (1.2.1), FF
+     - 0
+     - 0 router, 0 deck
+     - 15,351
 
 Records
 -------
@@ -262,3 +280,7 @@ Records
   windows of release 1.2's layout, and the windows left unchecked.
 - r26_eco_loading_factor.rst: the damaged loading factor change routed on
   two spare cells of release 1.2, nine nets rerouted, wires up to M7.
+- r27_eco_signoff.rst: the loading factor change's whole sign-off run, the
+  lock that it fails, and DRC seeds over the windows that the change touches.
+- r28_release_1_2_1.rst: releases 1.2 and 1.2.1 from one clean checkout by
+  ``make signoff`` and ``make release``.
