@@ -1,0 +1,573 @@
+Release notes
+=============
+
+A release of helicon-bf is one layout of the block, built from a clean
+checkout of one commit with an empty build folder and judged there by a
+whole sign-off run and a release run of the sign-off command. Only a run
+that ends in ``SIGNOFF PASS`` signs a release off. The hand-off views that
+``make handoff`` builds are not committed, and those of each release came
+from its release build. Every figure below names the run that made it, and
+the run records under runs/ give the details.
+
+=======  ===============  ============  ===============  ====================
+release  release commit   built from    sign-off runs    verdict
+=======  ===============  ============  ===============  ====================
+1.2.1    none yet         b7e6918       r26, r27, r28    SIGNOFF FAIL, lock
+1.2      a20b99a          8c82925       r24, r28         SIGNOFF PASS
+1.1      15df44f          098029a       r20              SIGNOFF PASS
+1.0.1    1f34656          1f34656       r17              SIGNOFF PASS
+1.0      ac6a52b          ac6a52b       r16              SIGNOFF PASS
+=======  ===============  ============  ===============  ====================
+
+Building an older release
+-------------------------
+
+You build an older release the way it was built. Clone the repository into
+an empty folder, link ``build/`` to an empty folder under /var/cache, check
+out the release commit and run::
+
+   make signoff SIGNOFF_JOBS=4
+   make release SIGNOFF_JOBS=4
+
+The release run compares the project with the lock beside the checkout,
+and finds the lock not applicable when there is none. For releases 1.1 and
+1.2 the build was made on the release commit's parent, with ``make signoff
+SIGNOFF_FLAGS=--record``, which renewed ``runs/signoff.csv``. The renewed
+figures were committed in that checkout as the release commit, and the
+release run followed on the same build. Release 1.1 stays buildable from
+commit 15df44f and release 1.0.1 from commit 1f34656. Today's tree builds
+release 1.2 as the first part of ``make signoff``.
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes one rule of the configuration beat. A beat whose
+``eps`` has its sign bit set (-0 and negative subnormals included), or an
+exponent of all ones (infinities and NaNs), is damaged, and its line takes
+the reset loading factor 1/64 (0x3C800000) in place of +0. An ``eps`` of +0
+or a positive subnormal still gives +0, and ``K``, ``N`` and every other
+rule stay as they were. The new ``eps`` case covers each class of ``eps``
+and damaged beats at line boundaries and between the beats of a line's first
+sample, and 17 of the 39 outputs of the ``range`` case change. The design
+review has the change's review cases (doc/design_review.rst, Review of the
+damaged loading factor change), and eco/README.rst describes the patch, the
+ECO plan and the sign-off configuration.
+
+Release 1.2 is treated as taped out, so the change is made in the metal
+layers alone. Two spare cells of cluster ``c01_r01`` (a ``NOR2x1`` and a
+``NAND2x1``, 7.5 and 8.2 um from the logic they feed) form ``reset or
+damaged``, which now drives the reset pin of the five ``AO21`` cells in front
+of the ``eps`` bits that reset to 1. No cell is added, removed, moved or
+resized, and the router redraws the seven nets that the change touches and
+two neighbours.
+
+Commits
+~~~~~~~
+
+Release 1.2.1 has no release commit yet. The change is the patch in
+eco/patches, first committed as 43810fb and last changed in 5236632. Commit
+b7e6918 records the figures of run r27, and run r28 built both releases
+from a clean clone of it.
+
+Building
+~~~~~~~~
+
+The tree holds release 1.2's RTL, bench and scripts unchanged, so ``make
+handoff`` still builds release 1.2's database, and its final DEF is equal
+to the release's. ``make eco-copy`` applies the patch to a copy of the tree
+in build/eco/patched. ``make signoff`` then runs two parts:
+
+=================  =============================================================
+part               what it does
+=================  =============================================================
+``signoff-base``   release 1.2: synthesis to GDS and the hand-off views, the whole
+                   sign-off run of signoff/helicon_bf.toml and ``make checks``
+``signoff-eco``    release 1.2.1 on top of it: the patched copy and its
+                   synthesis, the ECO stage on release 1.2's routed database
+                   (flow/eco_change.tcl), the GDS, timing and hand-off views of
+                   the changed layout in build/helicon_bf_eco, the changed
+                   masks, the whole sign-off run of signoff/helicon_bf_eco.toml
+                   in the copy and ``make checks`` on the changed layout
+=================  =============================================================
+
+With ``make -k -j2 signoff`` both parts run side by side once release 1.2's
+layout is built. ``make release`` runs the release runs of both
+configurations, and ``make eco-record`` writes doc/signoff_record_eco.rst
+from release 1.2.1's. The change's configuration includes the same locked
+limits, has a ``[frozen]`` table that starts from release 1.2's final DEF,
+and has its own goals: no cell added, removed, moved or resized, at most 14
+nets rerouted, and the power goal.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Run r26 made the layout change and ran the frozen, equivalence, routing,
+antenna, slack and electrical checks alone, which ended in ``SIGNOFF
+PARTIAL`` with every check that ran passed. Run r27 was the whole sign-off
+run of the changed layout in the patched copy of commit 3257352, with
+``--record``. It passed 28 checks and failed the lock. In run r28 a clean clone of commit b7e6918 with an
+empty build folder ran ``make -k -j2 signoff`` in 90.5 minutes and then
+``make -k -j2 release``. The changed layout came out equal to that of runs
+r26 and r27, and the whole and release runs of the change's configuration
+ended in ``SIGNOFF FAIL`` with 29 checks passed and the lock failed (goals 9
+of 9, record 19 of 19). ``make checks`` passed on the changed layout.
+
+========================================  ================================
+figure                                    release 1.2.1
+========================================  ================================
+setup, worst (func, SS)                   +21.8 ps (r28)
+hold, worst (FF)                          +7.5 ps (r28)
+power on the workload at TT               85.75 mW (r28)
+IR drop, VDD and VSS                      0.88%, 0.91% (r27)
+DRC deck, judged markers                  0 (r27, r28)
+LVS opens and shorts                      0, 0 (r27)
+bit-exact runs                            11 of 11, ``eps`` added (r27)
+coverage, lines and branches              99.81%, 99.64% (r27)
+mutants, all and control                  28 of 30, 20 of 20 (r27)
+synthesized logic cells (size check)      82,812 (r28)
+cells added, removed, moved, resized      0, 0, 0, 0 (r28)
+nets rerouted                             9 (r28)
+setup into the five bits at SS            +407.6 ps, +428.7 ps before (r26)
+slew of the new reset net at SS           72.1 ps (r26)
+spares in use, free                       2, 838 (r26)
+========================================  ================================
+
+Every other figure in the table of release 1.2 below reads the same for
+release 1.2.1 in run r28 and in ``make checks`` on the changed layout, with
+the equivalence proved against the patched RTL and two spares in use. The
+size check counts the patched RTL synthesized afresh, which is only the
+reference of the equivalence proof. The changed layout keeps every cell of
+release 1.2. The hold figure is on the same path as in release 1.2, far
+from the change, and reads 0.5 ps more. The cause of that difference was
+not traced.
+
+Masks
+~~~~~
+
+Thirteen masks change, all in the routing layers (``make eco-masks``, which
+counts the shapes and vias of the GDS that only one release has, runs r27
+and r28):
+
+=========  ============  ==============  ===========================================
+layer      only in 1.2   only in 1.2.1   what changes
+=========  ============  ==============  ===========================================
+M1         9             11              enclosures of the new VIA12s on cell pins
+V1         9             11              vias onto the pins of the rerouted nets
+M2         60            69              wires of the rerouted nets
+V2         22            28
+M3         68            100
+V3         17            31
+M4         55            81
+V4         16            16
+M5         60            58
+V5         13            12
+M6         31            30
+V6         6             6
+M7         10            10
+=========  ============  ==============  ===========================================
+
+The sign and reset nets ran up to M7 in release 1.2, so the change needs
+every signal layer. The front-end layers, V0, V7, M8, V8, M9, V9 and Pad are
+unchanged, and the sign-off frozen check holds V7 to V9, M8, M9 and Pad to
+release 1.2's layout.
+
+Lock
+~~~~
+
+The lock held release 1.2's bench and cases, and the change request changes
+five of those files: 17 of the 39 expected outputs of the ``range`` case
+(tests/cases/range/out.hex), the bench's run list (tb/helicon_bf_tb.sv and
+tb/tb.mk gain the run ``+test=eps``) and the READMEs of the bench and the
+cases. The patched copy carries the new versions, so the lock check of the
+change's configuration failed on them in runs r27 and r28. The sign-off
+command refuses a lock item on the pending list, so the lock could not be
+left open. The copy is held to the tree's own copies of the locked files,
+which the release 1.2 run compares with the lock (eco/README.rst, The lock).
+The lock has since been renewed with the change's three patches to the
+cases, the bench and the documents (03-cases.diff, 04-bench.diff and
+05-doc.diff). The sign-off and release runs against it are still to come.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the frozen RTL and adds 56 clusters of spare cells for
+metal-only changes after tape-out (the specification (doc/plan.rst), Spare
+cells). Each cluster holds 15 spares and a tie cell, 840 spares in all, on a
+10 by 6 grid, with inputs tied low and the spare flops' clock pins on the
+clock tree (run r23). ``make check_spares`` checks their mix and reach, and
+the sixth planted fault, ``missing_spare_cluster``, takes one cluster out of
+a copy of the final layout and sees that check fail. The setup repair on the
+global routes now runs only where a corner misses the margin (runs r22 and
+r23), which brings the SLVT share from 19.6% back to 15.3% and the
+accumulator loop from +34.0 to +138.7 ps.
+
+Release 1.2 is **signed off** at commit a20b99a. In a clean checkout of
+commit 8c82925 with an empty build folder and an empty home folder, ``make
+signoff SIGNOFF_FLAGS=--record`` (74 minutes) rebuilt synthesis to GDS and
+the hand-off views, passed every check of the project's own and renewed the
+recorded figures, which were committed there as a20b99a. ``make release
+SIGNOFF_JOBS=4`` (58 minutes) on that commit and build then ended in
+``SIGNOFF PASS`` with 30 checks passed, lock 3 of 3, goals 4 of 4 and record
+19 of 19, and the whole run passed faults 6 of 6 (run r24). Run r28 built
+release 1.2 again from a clean clone of b7e6918, its final DEF came out
+equal to the release build's, its whole and release runs again ended in
+``SIGNOFF PASS`` (30 passed, lock 3 of 3, goals 4 of 4, faults 6 of 6,
+record 19 of 19), and ``make checks`` passed. The sign-off record (doc/signoff_record.rst) gives run
+r28.
+
+Figures
+~~~~~~~
+
+Slacks are the worst of both modes. The "checks" rows come from ``make
+checks`` in the same build.
+
+=============================  =====================  ===============================  ===============================
+figure                         limit                  release 1.1 (r20, 15df44f)       release 1.2 (r24, a20b99a)
+=============================  =====================  ===============================  ===============================
+bit-exact against the model    every output           10 of 10 runs, RTL and netlists  10 of 10 runs, RTL and netlists
+setup, both modes, 3 corners   no negative slack      +20.3 ps (func, SS)              +21.8 ps (func, SS)
+hold, both modes, 3 corners    no negative slack      +12.0 ps (FF), 10 ps aimed       +7.0 ps (FF), 10 ps aimed
+clock slew at TT               60 ps                  39.6 ps at the registers         40.4 ps at the registers
+clock-tree slew at TT          60 ps (own check)      42.4 ps (checks)                 43.9 ps (checks)
+port-register skew             44.6 ps                9.3 ps                           12.0 ps
+utilization at the floorplan   63%                    64.1% (70.5% routed)             64.1% (70.5% routed)
+scan chains                    16, at most 1,500      16, 1,109 to 1,112 flops         16, 1,109 to 1,112 flops
+spare cells                    plan: 40 um reach      none                             56 clusters, 840 spares,
+                                                                                       33.9 um worst reach (checks)
+SLVT share                     35% (own check)        19.6% of 100,185 (checks)        15.3% of 99,955 (checks)
+accumulator loop slack         (own check)            +34.0 ps at SS (checks)          +138.7 ps at SS (checks)
+coverage                       90% lines, branches    99.8% lines, 99.6% branches      99.8% lines, 99.6% branches
+mutants                        85% of all, 70% ctrl   28 of 30, 20 of 20               28 of 30, 20 of 20
+equivalence, LVS, gate sim     pass                   pass                             pass
+routing                        no violation           0 router violations              0 router violations
+DRC                            clean                  0 judged markers                 0 judged markers
+IR drop                        2.5% per rail          VDD 0.91%, VSS 0.80%             VDD 0.88%, VSS 0.91%
+power on the workload at TT    100 mW (goal)          86.0 mW                          85.8 mW
+logic cells                    about 85,000           82,776                           82,776
+free M7 tracks in the LEF      one in three           1,116 of 1,116 free (checks)     1,116 of 1,116 free (checks)
+abstract LEF                   a few MB               87 kB, routing and cut layers    87 kB, routing and cut layers
+flat timing of the netlist     Liberty only, linked   every instance and loaded net     every instance and loaded net
+Liberty against the block      2 ps per port slack    0.63 ps worst (checks)           0.48 ps worst (checks)
+=============================  =====================  ===============================  ===============================
+
+The SLVT share counts the standard cells of the final layout with an SLVT
+master among all of them, taps and fillers aside.
+
+Power by class
+~~~~~~~~~~~~~~
+
+The sign-off power check gives each instance's power on the workload at TT
+(``scripts/power_by_class.py`` on its instance report). The rest of the
+total is the wires' switching.
+
+======================  ===============================  ===============================
+class                   release 1.1 (r20)                release 1.2 (r24)
+======================  ===============================  ===============================
+memories                10, 17.30 mW                     10, 17.30 mW
+registers               17,775, 15.41 mW                 17,831, 15.76 mW
+logic, fillers too      313,684, 14.68 mW                313,315, 14.47 mW
+buffers and inverters   32,640, 12.39 mW                 31,794, 12.02 mW
+clock gates             204, 0.21 mW                     204, 0.20 mW
+total                   86.0 mW                          85.8 mW
+======================  ===============================  ===============================
+
+The registers gain 0.35 mW with the 56 spare flops on the tree. The logic
+and the buffers lose 0.58 mW together with the SLVT cells that the setup
+repair on the global routes no longer adds. Release 1.2.1 gives the same
+figures as release 1.2 (run r28).
+
+Release 1.1
+-----------
+
+Release 1.1 gates the clock of each memory port from that port's enable
+(the specification (doc/plan.rst), Memory clock gating), which run r19
+brought to a routed layout, and keeps every bar of release 1.0.1. This took
+the power on the workload at TT from 118.1 to 86.0 mW, and a goal of at
+most 100 mW now bounds it in the sign-off configuration. The die stays at
+the outline frozen with the RTL. The memory clock gates are the one change
+to the RTL after the freeze.
+
+The first record run, on a clean checkout of 28e55d3 (figures committed as
+81d31b7), read hold at FF +9.8 ps, 0.2 ps under the 10 ps margin that the
+block leaves for flat timing at the chip, where the flow had read +10.1 ps.
+The last hold repair, on the routed layout at the fast corner alone, now
+aims 2 ps over the margin.
+
+Release 1.1 is **signed off** at commit 15df44f. In a clean checkout of
+commit 098029a with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--record`` (89 minutes) renewed the recorded figures, which
+were committed there as 15df44f, and ``make release SIGNOFF_JOBS=4`` (90
+minutes) on the same build ended in ``SIGNOFF PASS`` with 30 checks passed,
+lock 3 of 3, goals 4 of 4 and record 19 of 19 (run r20). The whole run
+passed faults 5 of 5. Both runs shared the machine with the DRC runs of run
+r18. The whole run and the first start of the release run found no copy of
+the lock, so the first start was stopped and the release run above is the
+second start, on the same build.
+
+The figures of release 1.1 are in the table of release 1.2 above. The
+project's checks also gave a clock-tree slew of 57.5 ps at SS, and run r20
+timed the memories' clock pins at 26.4 ps before to 2.6 ps after the mean
+register arrival at SS. The flow read setup at SS about 6 ps worse than
+sign-off (+14.5 against +20.3 ps), most of it from the extraction.
+
+======================  ===================  ===================
+class                   release 1.0.1 (r17)  release 1.1 (r20)
+======================  ===================  ===================
+memories                49.73 mW             17.30 mW
+registers               15.57 mW             15.41 mW
+logic                   14.37 mW             14.68 mW
+buffers and inverters   12.24 mW             12.39 mW
+clock gates             0.15 mW              0.21 mW
+total                   118.1 mW             86.0 mW
+======================  ===================  ===================
+
+The memories' saving of 32.4 mW rests on their typical-only Liberty, whose
+clock pins draw the same energy at every edge, enabled or not. A real SRAM
+draws less while it is disabled, so the saving is an upper estimate. The
+memories' fixed figures of the limits (26.0 mW) are in both totals. The
+register clock gates' duty on the workload (run r21) leaves at most
+0.024 mW to gain from narrower enables.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 keeps the layout of release 1.0 and changes the hand-off views
+that a chip flow reads:
+
+- The abstract LEF is written from the database (87 kB and 1,639 shapes in
+  place of 137 MB), with routing and cut layers only, the reserved M7
+  tracks free, the supply pins on the M9 straps, ``clk`` as a clock pin and
+  ``SYMMETRY X``.
+- Each corner's Liberty gives the die's area, 28,695.306 um2, in place of
+  the cells' 19,060.183.
+- ``helicon_bf.v`` leaves out the 260,348 fillers and taps, and
+  ``helicon_bf_lvs.v`` keeps them with the supply connections.
+- The frame sequencer asserts that the lane of the ``buffer_open`` read is
+  below ``LANES``. Synthesis gives a netlist byte-identical to release 1.0's,
+  so no layout stage ran again.
+
+Three view checks in ``make checks`` cover them, each with a planted fault.
+Release 1.0.1 is **signed off** at commit 1f34656. In a clean checkout with
+an empty build folder, ``make signoff SIGNOFF_JOBS=4`` (44 minutes) and
+``make release SIGNOFF_JOBS=4`` (37 minutes) ended in ``SIGNOFF PASS`` with
+30 checks passed, lock 3 of 3 and faults 5 of 5 (run r17).
+
+==============================  =============================
+figure                          release 1.0.1 (r17, 1f34656)
+==============================  =============================
+setup, worst (func, SS)         +22.6 ps
+hold, worst (FF)                +10.1 ps, 10 ps aimed
+clock slew at TT                40.7 ps at the registers
+clock-tree slew at TT           55.0 ps (checks)
+port-register skew              9.7 ps
+utilization at the floorplan    64.0% (70.9% routed)
+SLVT share                      14.3% of 101,617 (checks)
+accumulator loop slack          +95.1 ps at SS (checks)
+mutants                         27 of 30, 20 of 20
+IR drop                         VDD 1.76%, VSS 1.71%
+power on the workload at TT     118.1 mW
+logic cells                     82,462
+Liberty against the block       0.49 ps worst (checks)
+==============================  =============================
+
+Run r18 ran the sign-off DRC with 25 further seeds on release 1.0.1's
+layout and checked 281 of the die's 308 windows with no judged marker. It
+left 27 windows, most of them over or beside macros.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first release, **signed off** at commit ac6a52b, which
+records the figures of run r15's whole sign-off run. In a clean checkout
+with an empty build folder, ``make signoff SIGNOFF_JOBS=4`` (39 minutes)
+ended in ``SIGNOFF PASS`` with checks status 0, and ``make release SIGNOFF_JOBS=4``
+(34 minutes) ended in ``SIGNOFF PASS`` with 29 checks passed and the lock
+not applicable, because the clone could not reach the locked copy of the
+limits. A second release run on the same build, with the lock reachable,
+passed 30 checks with lock 2 of 2, and the sign-off record was generated
+from it (run r16). Every figure of its report but the RTL simulation's run
+time equals run r15's.
+
+==============================  ============================
+figure                          release 1.0 (r16, ac6a52b)
+==============================  ============================
+output interval                 128 cycles (bench, workload)
+window latency                  432 cycles (bench, workload)
+bit-exact against the model     10 of 10 runs
+setup, worst (func, SS)         +22.6 ps
+hold, worst (FF)                +10.1 ps
+IR drop, VDD and VSS            1.76%, 1.71%
+power on the workload at TT     118.1 mW (estimate)
+logic cells                     82,462
+die area                        28,695 um2, goal 28,696
+==============================  ============================
+
+The solver program takes 226 cycles with T = 10 against 240 and T <= 12
+(schedule, commit a889ccf), and the workload at ``LANES = 1`` and 3 keeps
+an interval of 256 and 86 cycles with a latency of 558 and 396 (commit
+0b67e0e).
+
+Weaknesses
+----------
+
+Nothing is on the pending list. These weaknesses stand for releases 1.2 and
+1.2.1:
+
+- Release 1.2.1 is not signed off. Its sign-off and release runs failed
+  the lock alone (runs r27 and r28), and the runs against the renewed lock
+  are still to come (Release 1.2.1, Lock).
+- Hold at FF reads +7.0 ps in sign-off (run r24), and +7.5 ps on the same
+  path in release 1.2.1 (run r28), under the 10 ps margin that the block
+  aims to leave for flat timing at the chip. The path is the scan input
+  from ``scan_in[7]`` to ``u_input.u_port.q[22]``. The flow's own timing read
+  +12.0 ps at FF. The port budgets count from one register's clock, and
+  sign-off's constraints took ``u_output.g_copy[4].u_weight.q[46]``, whose
+  clock arrives at 143.3 ps at FF, 12 ps before the mean, where the flow's
+  last hold repair, timing FF alone, took a register at 148.8 ps. The
+  repair therefore left the port input paths about 5 ps short of its aim.
+  Setup and hold still pass at every corner, and the flat timing of the
+  hand-off netlist reads +4.9 ps at FF. The next layout change must repair
+  the port paths against sign-off's reference register.
+- The DRC deck of a sign-off run checks 62 of the die's 308 windows.
+  Run r25 ran it on the release 1.2 layout with the default draw and 12
+  further seeds, all in full, and checked 262 windows with no judged
+  marker. No draw made reached these 46 windows (column.row from the
+  south-west corner): 0.0, 1.0, 2.0, 5.0, 6.0, 7.0, 8.0, 16.0, 0.1, 2.1,
+  6.1, 7.1, 8.1, 15.1, 16.1, 0.2, 2.2, 6.2, 7.2, 8.2, 1.3, 6.3, 7.3, 8.3,
+  10.3, 7.4, 8.4, 15.7, 19.7, 8.8, 16.10, 7.11, 15.11, 16.11, 5.12, 6.12,
+  7.12, 8.12, 15.12, 16.12, 5.13, 6.13, 7.13, 8.13, 15.13 and 16.13. Forty
+  of them lie over or beside macros, and 1.0, 1.3, 10.3, 15.7, 19.7 and 8.8
+  are in the standard-cell area. The markers in the rules that stock blocks
+  break too are not judged.
+- The changed layout's DRC ran on the default 62 windows, 4 of the 15
+  windows that the changed shapes touch, and with seeds 2, 3, 20 and 24
+  for the others (run r27), all with no judged marker. Window 1.3, which no
+  draw has reached on either release, was not checked.
+- The memories' timing views are typical only, so every path that touches a
+  memory is an estimate (derated by 10%), and their power is what Liberty and
+  ``macro_mw`` give, so power and IR drop are estimates too. The memory
+  clock gating's saving is an upper estimate (Release 1.1).
+- The tree aims each memory's clock 25 ps before the mean register arrival,
+  and after routing they lie between 58.3 and 15.1 ps before it at SS.
+  Setup and hold still pass at every corner.
+- Release 1.2.1 uses two spare cells of one cluster. The new reset net,
+  which the ``NAND2x1`` drives into five pins within 8.2 um, reads a slew
+  of 72.1 ps at SS (run r26), above the 61 ps that the specification's
+  estimate gives for one ``INVx1`` at 20 um (the specification
+  (doc/plan.rst), Spare cells), because of its five loads. The five bits
+  keep +407.6 ps of setup at SS. A change that needs more than a cluster's
+  cells takes the next clusters, up to 21 um away.
+- The SLVT share and the accumulator loop move with the repairs' course
+  (runs r22 and r23), so another netlist or placement can move them again.
+  Of the 1,053 SLVT cells more than release 1.0.1 had, 544 come from
+  synthesis and placement.
+- The sign-off rtl check proves the next states of 16,586 of 17,788
+  registers and leaves the rest to 20,000 random cycles. The project's
+  equivalence check (``make checks``) proves the whole final netlist equal to
+  the RTL with ``scan_en`` held at 0.
+- The clock-tree slew at SS reaches 61.9 ps (run r24). Only TT is held to
+  60 ps.
+- The register clock gates were measured on the workload only (run r21),
+  and the 6,513 registers without a gate, which draw most of the register
+  power, were not examined for enables.
+- Synthesis still warns that the read of ``buffer_open`` in the frame
+  sequencer could pass its end. An assertion at the read checks that
+  ``window_lane`` stays below ``LANES``.
+- No LVS has been run on the LVS netlist of the hand-off
+  (``helicon_bf_lvs.v``). The sign-off lvs check compares the layout with
+  the database.
+- ``check_flat_timing`` lets through the outputs whose net reaches no other
+  pin, which have no parasitics.
+- Two mutants survive. They change no output, by a SAT proof of the adder
+  and the packing logic and by k-induction on a miter of the output stage
+  (``make mutant-proofs``), which models the clock gate as an enable and
+  holds ``scan_en`` at 0.
+- The fault runs are not in the change's configuration, and the workload at
+  ``LANES = 1`` and 3 was not run on the patched copy.
+
+Continuous integration
+----------------------
+
+``make ci`` runs the reference model's self-checks, the checks of the
+generated RTL (seed table, schedules, solver program), ``signoff run --only
+lock,design,bench`` with coverage and mutants, the proofs of the surviving
+mutants, the workload at ``LANES = 1`` and 3, the flow at full size through
+detailed routing and the fast-corner hold repair, ``signoff run --early`` on
+the placed layout, the floorplan and scan check, the sign-off command's
+constraint, macro, supply, routing and slack checks on the final layout, and
+the equivalence proof of its netlist.
+
+These parts run in four lanes side by side. Their thread counts add up to
+the machine's 15 cores, and the layout lane, which sets the time, gets the
+most:
+
+======  =======  ===========================================================
+lane    threads  steps
+======  =======  ===========================================================
+layout  8        synthesis through placement, then the clock tree, routing,
+                 hold repair and final layout, then ``make layout-signoff``
+                 (the sign-off command's checks of the final layout)
+early   3        ``make early`` and ``make check-layout`` once the layout is
+                 placed, then ``make check_equiv`` once it is final
+bench   2        ``make model-test``, ``make check-generated``, ``make bench``
+                 and ``make mutants``
+proofs  2        ``make mutant-proofs`` and ``make lanes-regression``
+======  =======  ===========================================================
+
+The early lane takes the placed and final layouts as the layout lane left
+them, so that only the layout lane writes the stage folders. Each lane
+writes its output to build/reports/ci/LANE.log and the start, end and status
+of its steps to LANE.steps. At the end ``make ci`` prints a table of the
+lanes with the time of every step. It fails if a step fails or does not
+run, and names the lane. You can change the thread counts with
+``CI_LAYOUT_THREADS``, ``CI_EARLY_THREADS``, ``CI_BENCH_THREADS`` and
+``CI_PROOF_THREADS``.
+
+Each time below is of ``make ci`` in a clean clone, and every run passed:
+
+=======  ============  ==========================================================
+commit   time          conditions
+=======  ============  ==========================================================
+6eca830  59 minutes    the parts one after another
+d2efddb  22.9 minutes  four lanes, load average 2.1 at the start and 1.7 at the
+                       end, the layout lane's placement 0.8, routing 3.8 and
+                       sign-off checks 18.2 minutes
+afb42e3  28.6 minutes  with the ECO stage, beside three DRC runs of run r25
+98be6ff  28.6 minutes  with release 1.2.1 chained after 1.2, on an idle machine
+=======  ============  ==========================================================
+
+A run of the same lanes while other runs loaded the machine more (load
+average up to 24) took 38.6 minutes.
+
+Make targets
+------------
+
+==========================  ==================================================
+target                      what it does
+==========================  ==================================================
+``make model``              regenerate the test cases and unit vectors
+``make unit``               the unit benches
+``make handoff``            synthesis to GDS, the timing by mode and corner and
+                            the hand-off views
+``make image``              the pictures of the placed and the final layout
+``make mutant-proofs``      the proofs of the surviving mutants
+``make layout-checks``      the sign-off command's checks of the final layout
+                            (``make layout-signoff``) and the equivalence proof
+``make checks``             the project's own checks on the final layout and
+                            the hand-off views
+``make signoff``            release 1.2's flow, sign-off run and checks, then
+                            release 1.2.1's ECO, sign-off run and checks
+``make release``            the release runs of both configurations, after
+                            ``make signoff``
+``make record``             doc/signoff_record.rst from release 1.2's release
+                            run
+``make eco-record``         doc/signoff_record_eco.rst from release 1.2.1's
+                            release run
+``make gate-duty``          the register clock gates' duty on the workload
+``make eco-layout``         the loading factor change as a metal-only ECO on
+                            the release 1.2 layout (eco/README.rst lists the
+                            other ECO targets)
+==========================  ==================================================
+
+Each stage of the flow is rebuilt only when the content of its inputs
+changes.
