@@ -33,18 +33,46 @@ define eco_unpack
 endef
 
 # The sign-off command compares a project with the locked files in the folder beside it, under
-# shared/lock (signoff help project, lock). The copy is given the tree's own copies of those
-# files, which the release run compares with the lock, so that the copy is held to the same lock.
+# shared/lock (signoff help project, lock). The copy's lock is built from locked material alone:
+# the tree's copies of the locked files, which the release run compares with the lock, with the
+# three locked test patches applied to them and to nothing else. A change to the bench or the
+# cases that another patch makes then fails the copy's lock check.
+ECO_TEST_PATCHES = eco/patches/03-cases.diff eco/patches/04-bench.diff eco/patches/05-doc.diff
 ECO_LOCKED = signoff/helicon_bf.limits.toml tb/README.rst tb/helicon_bf_tb.sv tb/tb.mk \
-  tests/cases/README.rst $(sort $(wildcard tests/cases/*/*.hex))
+  tests/cases/README.rst $(sort $(wildcard tests/cases/*/*.hex)) $(ECO_TEST_PATCHES)
 ECO_LOCK = $(ECO_BUILD)/shared/lock
 
-eco-copy:
-	$(call eco_unpack,$(ECO_COPY),$(ECO_PATCHES))
+define eco_lock
 	rm -rf $(ECO_LOCK)
 	mkdir -p $(ECO_LOCK)
 	git archive $(ECO_REF) $(ECO_LOCKED) | tar -x -C $(ECO_LOCK)
-	@echo "patched copy in $(ECO_COPY), the $(words $(ECO_LOCKED)) locked files of $(ECO_HEAD) in $(ECO_LOCK)"
+	$(PYTHON) eco/derive_lock.py $(ECO_LOCK) --locked $(ECO_LOCKED) \
+	  --patches $(addprefix $(ECO_LOCK)/,$(ECO_TEST_PATCHES))
+endef
+
+.PHONY: eco-lock eco-lock-probe
+eco-copy:
+	$(call eco_unpack,$(ECO_COPY),$(ECO_PATCHES))
+	$(eco_lock)
+	@echo "patched copy in $(ECO_COPY), its lock in $(ECO_LOCK)"
+
+eco-lock:
+	$(eco_lock)
+
+# Show that the copy's lock catches a bench or case change made by another patch: the RTL patch,
+# with one more hunk that edits the last expected output of the range case, must fail the lock.
+ECO_PROBE ?= build/eco_probe
+eco-lock-probe:
+	rm -rf $(ECO_PROBE)
+	mkdir -p $(ECO_PROBE)
+	cat eco/patches/01-rtl.diff tests/faults/eco_range_edit.diff > $(ECO_PROBE)/01-rtl-range-edit.diff
+	$(MAKE) eco-copy ECO_BUILD=$(ECO_PROBE) ECO_COPY=$(ECO_PROBE)/patched \
+	  ECO_PATCHES="$(abspath $(ECO_PROBE))/01-rtl-range-edit.diff $(filter-out %-rtl.diff,$(ECO_PATCHES))"
+	cd $(ECO_PROBE)/patched && $(SIGNOFF) lock > ../lock.log 2>&1; echo "signoff lock: exit $$?" >> ../lock.log
+	cat $(ECO_PROBE)/lock.log
+	@grep -q 'signoff lock: exit [1-9]' $(ECO_PROBE)/lock.log && grep -q 'tests/cases/range/out.hex' $(ECO_PROBE)/lock.log \
+	  || { echo "eco-lock-probe: the copy's lock did not catch the edit of tests/cases/range/out.hex"; exit 1; }
+	@echo "eco-lock-probe: the copy's lock caught the edit of tests/cases/range/out.hex"
 
 # model self-checks in the copy, stored cases against the patched generator included
 eco-model:
@@ -52,6 +80,14 @@ eco-model:
 
 eco-unit:
 	$(MAKE) -C $(ECO_COPY) unit-front-input
+
+# the testbench at the other sizes, in the copy
+.PHONY: eco-lanes
+eco-lanes:
+	$(MAKE) -C $(ECO_COPY) lanes-regression TB_THREADS=$(ECO_JOBS)
+	@for lanes in 1 3; do \
+	  echo "LANES = $$lanes: $$(grep -h FIGURE $(ECO_COPY)/build/tb/lanes$$lanes/test=workload.log | tr '\n' ' ')"; \
+	done
 
 # Run bench, coverage and mutants of the patched copy as sign-off judges them. The report
 # goes outside the copy, which eco-copy empties.
@@ -186,15 +222,25 @@ eco-eps-timing: $(ECO_LAYOUT)/timing/summary.txt
 	done; done
 	cat $(ECO_LAYOUT)/timing/eps_*.log | grep '^eps_timing:'
 
-# The sign-off command's checks of the changed layout, run in the patched copy with the layouts
-# of this tree.
+# The layouts as the copy's sign-off runs read them. The changed layout is copied into the copy's
+# build, where a fault run rebuilds it in its own copy; the release layout is linked, and only read.
+ECO_COPY_LAYOUT = $(ECO_COPY)/build/$(DESIGN)_eco
+ECO_COPY_START  = $(ECO_COPY)/build/start
+.PHONY: eco-stage
+eco-stage: $(ECO_DEF) $(ECO_LAYOUT)/final/$(DESIGN).gds
+	rm -rf $(ECO_COPY_LAYOUT) $(ECO_COPY_START)
+	mkdir -p $(ECO_COPY_LAYOUT)
+	cp -r $(ECO_LAYOUT)/final $(ECO_COPY_LAYOUT)/
+	ln -s $(abspath $(ECO_START_BUILD)) $(ECO_COPY_START)
+	@echo "eco-stage: $(ECO_LAYOUT)/final copied to $(ECO_COPY_LAYOUT), $(ECO_COPY_START) links to $(ECO_START_BUILD)"
+
+# The sign-off command's checks of the changed layout, run in the patched copy.
 ECO_SIGNOFF_ONLY ?= frozen,routing,equiv
 ECO_SIGNOFF_JOBS ?= 2
 .PHONY: eco-layout-signoff
-eco-layout-signoff: $(ECO_DEF)
+eco-layout-signoff: eco-stage
 	mkdir -p build/reports
 	cd $(ECO_COPY) && $(SIGNOFF) run signoff/helicon_bf_eco.toml --only $(ECO_SIGNOFF_ONLY) \
-	  -D start=$(abspath $(ECO_START_BUILD)) -D layout=$(abspath $(ECO_LAYOUT)) \
 	  --out $(CURDIR)/build/reports/eco_layout -j $(ECO_SIGNOFF_JOBS) 2>&1 | tee $(CURDIR)/build/reports/eco_layout.log; \
 	  exit $${PIPESTATUS[0]}
 
@@ -220,15 +266,14 @@ ECO_SIGNOFF_FLAGS ?=
 define eco_signoff_run
 	@mkdir -p build/reports
 	cd $(ECO_COPY) && $(SIGNOFF) run signoff/helicon_bf_eco.toml $(1) \
-	  -D start=$(abspath $(ECO_START_BUILD)) -D layout=$(abspath $(ECO_LAYOUT)) \
 	  --out $(CURDIR)/build/reports/$(2) -j $(SIGNOFF_JOBS) 2>&1 | tee $(CURDIR)/build/reports/$(2).log; \
 	  exit $${PIPESTATUS[0]}
 endef
 
-eco-signoff-run:
+eco-signoff-run: eco-stage
 	$(call eco_signoff_run,$(ECO_SIGNOFF_FLAGS),eco_signoff)
 
-eco-release:
+eco-release: eco-stage
 	$(call eco_signoff_run,--release,eco_release)
 
 # After a run with ECO_SIGNOFF_FLAGS=--record, take its rows of runs/signoff.csv from the copy
@@ -250,12 +295,15 @@ eco-record:
 	  build/reports/$(ECO_RECORD_RUN).log build/reports/eco_checks.log --run $(ECO_RECORD_NAME) \
 	  --commit $$(git rev-parse --short HEAD) --output doc/signoff_record_eco.rst
 
-# Release 1.2.1 from a tree whose build holds release 1.2: the patched copy and its synthesis,
-# the change on the release layout, its GDS, timing, views and changed masks, then the whole
-# sign-off run and the project's checks. Both run, and the target fails when either does.
+# Release 1.2.1 from a tree whose build holds release 1.2: the patched copy, the probe of its lock,
+# its synthesis and other sizes, the change on the release layout, its GDS, timing, views and
+# changed masks, then the whole sign-off run and the project's checks. Both run, and the target
+# fails when either does.
 signoff-eco: handoff
 	$(MAKE) eco-copy
+	$(MAKE) eco-lock-probe
 	$(MAKE) eco-synth
+	$(MAKE) eco-lanes
 	$(MAKE) eco-changes eco-layout eco-gds eco-timing eco-handoff eco-masks
 	status=0; \
 	$(MAKE) eco-signoff-run || status=1; \
