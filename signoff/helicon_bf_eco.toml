@@ -4,11 +4,12 @@ include = "signoff/helicon_bf.limits.toml"
 name = "helicon_bf_eco"
 design = "design.json"
 
-# Run in the patched copy (make eco-layout-signoff), whose design.json, RTL and bench carry the
-# change. The layouts lie outside the copy, two folders up, in the tree's own build folder.
+# Run in the patched copy (make eco-signoff-run), whose design.json, RTL and bench carry the
+# change. make eco-stage copies the changed layout into the copy's build and links the release
+# layout there, so that a fault run can rebuild the changed layout in its own copy.
 [vars]
-start = "../../helicon_bf"
-layout = "../../helicon_bf_eco"
+start = "build/start"
+layout = "build/helicon_bf_eco"
 
 # the changed layout, and the patched RTL as synthesized in the copy
 [files]
@@ -120,7 +121,30 @@ sources.VSS = [["M9", 23.16, 8.0], ["M9", 23.16, 48.0], ["M9", 23.16, 88.0], ["M
 
 # The fault runs of the release configuration are left out. They damage the hand-off views and
 # the spare cells under build/helicon_bf, which the copy does not have, and test the project's own
-# checks, which the change leaves as they were.
+# checks, which the change leaves as they were. The faults below are the change's own. The first
+# two rebuild the changed layout in the fault's copy with a damaged change stage, whose own cell
+# check then only warns.
+[[fault]]
+name = "new_cell_for_spare"
+patch = "tests/faults/eco_new_cell.patch"
+build = "make eco-layout eco-gds ECO_START_BUILD=build/start PNR_THREADS=4"
+fails = "frozen:base_layers"
+needs = ["build/start/final/helicon_bf.odb", "build/start/final/helicon_bf.def",
+         "build/start/final/helicon_bf.gds", "build/start/final/scan_chains.tsv"]
+
+[[fault]]
+name = "resized_rewired_cell"
+patch = "tests/faults/eco_resized_cell.patch"
+build = "make eco-layout eco-gds ECO_START_BUILD=build/start PNR_THREADS=4"
+fails = "frozen:base_layers"
+needs = ["build/start/final/helicon_bf.odb", "build/start/final/helicon_bf.def",
+         "build/start/final/helicon_bf.gds", "build/start/final/scan_chains.tsv"]
+
+# The copy without the RTL part of the change, against the patched model's cases
+[[fault]]
+name = "rtl_patch_left_out"
+build = "patch -R -p1 --batch --fuzz=0 --no-backup-if-mismatch -i eco/patches/01-rtl.diff"
+fails = "bench:run/test=eps"
 
 # Power on the workload at TT, the bound of release 1.1
 [[goal]]
