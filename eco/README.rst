@@ -422,26 +422,62 @@ Sign-off configuration
 
 ``signoff/helicon_bf_eco.toml`` judges the changed layout. The design and
 bench that it must judge are the patched copy's, so it is run from inside
-the copy, where ``eco-copy`` has put it with the rest of the tree. Its
-``[vars]`` give the two layouts relative to the copy, and the make targets
-pass their absolute paths with ``-D``. It includes the release limits and
-takes the resynthesized patched netlist as ``files.synth``. Its
+the copy, where ``eco-copy`` has put it with the rest of the tree. Before
+each run ``make eco-stage`` copies the changed layout (``final/``) into the
+copy's ``build/helicon_bf_eco`` and links the release build as the copy's
+``build/start``. The configuration's ``[vars]`` name those two folders,
+relative to the copy, so that a fault run, which works in a copy of the
+copy, rebuilds and reads its own changed layout. It includes the release
+limits and takes the resynthesized patched netlist as ``files.synth``. Its
 ``[frozen]`` table starts from the release 1.2 DEF, keeps the base layers,
 pins, pin order, outline, ports and clock tree, and freezes V7 to V9, M8,
 M9 and Pad, with a reason for each layer. The goals hold the cell changes at
 0, the rerouted nets at 14 (the seven nets that the change must route, and
 one neighbour moved aside for each) and the power at 100 mW, as for the
-release. The fault runs are left out, because they damage the hand-off views
-and spare cells of the release build and test the project's own checks,
-which the change leaves as they were.
+release.
+
+The release configuration's faults are left out, because they damage the
+hand-off views and spare cells of the release build and test the project's
+own checks, which the change leaves as they were. The change has three
+faults of its own, each planted in a copy of the patched copy:
+
+========================  =================================================  ==============================
+fault                     what is planted                                    caught by
+========================  =================================================  ==============================
+``new_cell_for_spare``    the ECO stage places a new NOR2 amid fillers of    ``frozen``, item
+                          the spare's row and wires it in place of the       ``base_layers``
+                          spare, then rebuilds the layout and GDS
+``resized_rewired_cell``  the ECO stage gives one cell that it rewires       ``frozen``, item
+                          (``_112294_``) its SLVT flavour, then rebuilds     ``base_layers``
+``rtl_patch_left_out``    the RTL patch is reversed in the copy              ``bench``, run ``test=eps``
+                                                                             against the patched model
+========================  =================================================  ==============================
+
+The two layout faults patch ``flow/eco_change.tcl``
+(``tests/faults/eco_new_cell.patch`` and ``eco_resized_cell.patch``) and
+turn the stage's own cell check into a warning, since that check would
+otherwise stop the stage before the sign-off command sees the layout. The
+sign-off command does not take the goals as a fault's catcher ("'goals' is
+not a check that can catch a fault"), so these two faults name the item of
+``frozen`` that a new or resized cell breaks. ``frozen`` also gives the
+figures that the goals bound, and in the fault runs of ``signoff run
+--only faults`` on commit 701bfab with these files added, ``cells_added``
+read 1 for the new cell and ``cells_resized`` 1 for the resized one,
+against a goal of 0 (the removed fillers are not counted). The new cell's
+route was clean, 72 um from the spare, because the stage took the first
+free run of fillers three cells wide in the spare's row. The reversed RTL
+patch failed the ``eps`` run with one error.
 
 =========================  ===============================================================
 target                     what it does
 =========================  ===============================================================
+``make eco-stage``         the changed layout into the copy's build, and the link to the
+                           release build
 ``make eco-signoff-run``   the whole run, into ``build/reports/eco_signoff``
                            (``ECO_SIGNOFF_FLAGS=--record`` renews its figures)
 ``make eco-checks``        ``make checks`` in the copy on the changed layout, the start's
                            floorplan and the copy's synthesized netlist
+``make eco-lanes``         the testbench at ``LANES = 1`` and 3 in the copy
 ``make eco-release``       the release run, into ``build/reports/eco_release``
 ``make eco-record-rows``   takes the copy's ``helicon_bf_eco`` rows of ``runs/signoff.csv``
                            into the tree
@@ -450,17 +486,10 @@ target                     what it does
                            project's checks, on a tree that holds release 1.2
 =========================  ===============================================================
 
-The sign-off command compares a project with the locked files in the folder
-beside it. ``eco-copy`` therefore puts the tree's own copies of the 29 locked
-files, which the release run compares with the lock, in
-``build/eco/shared/lock``, so that the copy is held to the same lock as the
-tree.
-
 The lock
 ~~~~~~~~
 
-The change request changes what five locked files state, and the copy
-carries the new versions:
+The change request changes what five locked files state:
 
 ==============================  =================================================
 file                            change
@@ -472,18 +501,70 @@ file                            change
 ``tests/cases/README.rst``      the ``eps`` case and the changed ``range`` case
 ==============================  =================================================
 
-The lock check of the change's configuration therefore fails, and the
-sign-off command does not accept a lock item on the pending list. Every other
-check of run r27 passed. Release 1.2.1 needs the lock renewed with these
-five files, and until then its sign-off and release runs end in ``SIGNOFF
-FAIL`` on the lock alone.
+The lock holds release 1.2's 29 files and the change's three test patches
+(``03-cases.diff``, ``04-bench.diff`` and ``05-doc.diff``), 32 files in
+all. The chain from the lock to the patched copy holds in two steps:
+
+1. The release 1.2 run (``signoff run signoff/helicon_bf.toml``, from the
+   tree) compares the tree's 32 files with the lock, the three patches
+   included.
+2. ``eco-copy`` builds the copy's lock, in ``build/eco/shared/lock``, from
+   those files alone (``eco/derive_lock.py``). It takes the tree's committed
+   copies of the 32 locked files and applies the three locked patches, as
+   they stand in that folder, to them and to nothing else. A file section
+   of a patch that changes an unlocked file (``design.json``,
+   ``tests/unit/front/tb_input_stage.sv``, ``doc/interface.rst`` and
+   ``doc/plan.rst``) is left out, and one that creates a file is kept. No
+   file is taken from the patched copy.
+
+The copy's lock then holds 35 files: every locked path of the tree, with
+the five files above in their patched form, and the ``eps`` case's three
+files that ``03-cases.diff`` creates. A change to the bench or the cases
+that any other patch makes (``01-rtl.diff``, ``02-model.diff`` or a new one)
+fails the copy's lock check. ``make eco-lock-probe`` shows it once. It
+appends ``tests/faults/eco_range_edit.diff``, a hunk that edits the last
+expected output of the ``range`` case, to a copy of ``01-rtl.diff``, builds
+a patched copy with it and the other four patches in
+``build/eco_probe``, builds that copy's lock and runs the lock check in
+it::
+
+   $ make eco-lock-probe
+   ...
+   derive_lock: 5 locked files patched, 3 created, 4 sections left out; the lock holds 35 files
+   patched copy in build/eco_probe/patched, its lock in build/eco_probe/shared/lock
+   cd build/eco_probe/patched && signoff lock > ../lock.log 2>&1; echo "signoff lock: exit $?" >> ../lock.log
+   cat build/eco_probe/lock.log
+   fail files: 1 of 35 locked files are missing or changed: tests/cases/range/out.hex
+   LOCK FAIL
+   signoff lock: exit 1
+   eco-lock-probe: the copy's lock caught the edit of tests/cases/range/out.hex
+
+In the copy that ``eco-copy`` builds from the five patches as committed,
+the same check passes (``pass files: 0 of 35 locked files are missing or
+changed``). The tree has no copy of the locked ``tb/pending``, so the
+copy's lock has none either, and the sign-off command counts that as an
+empty list, which the copy's own empty list meets.
+
+Other sizes
+~~~~~~~~~~~
+
+``make eco-lanes`` runs the testbench's eleven runs, ``eps`` among them, at
+``LANES = 1`` and 3 in the patched copy, as ``make lanes-regression`` does
+for the tree. Every run passed on commit 701bfab, with the figures of the
+``workload`` run unchanged from the tree's:
+
+=========  ================  ======================
+LANES      output interval   window latency
+=========  ================  ======================
+1          256 cycles        558 cycles
+3          86 cycles         396 cycles
+=========  ================  ======================
 
 What is open
 ------------
 
-- The lock holds the release 1.2 testbench and cases, so the change's
-  configuration fails its lock check (above).
-- The runs at ``LANES = 1`` and 3 were not made on the copy.
+- DRC window 1.3, one of the 15 windows that the changed shapes touch, was
+  not checked (runs r25 and r27).
 - ``make eco-layout-signoff`` remains as a quick subset of the checks
   (frozen, routing, equiv by default) while you work on the change. It is
   not the release gate.
