@@ -12,8 +12,8 @@ the run records under runs/ give the details.
 =======  ===============  ============  ===============  ====================
 release  release commit   built from    sign-off runs    verdict
 =======  ===============  ============  ===============  ====================
-1.2.1    none yet         b7e6918       r26, r27, r28    SIGNOFF FAIL, lock
-1.2      a20b99a          8c82925       r24, r28         SIGNOFF PASS
+1.2.1    RELEASE_COMMIT   9bf132b       r26 to r29       SIGNOFF PASS
+1.2      a20b99a          8c82925       r24, r28, r29    SIGNOFF PASS
 1.1      15df44f          098029a       r20              SIGNOFF PASS
 1.0.1    1f34656          1f34656       r17              SIGNOFF PASS
 1.0      ac6a52b          ac6a52b       r16              SIGNOFF PASS
@@ -64,10 +64,13 @@ two neighbours.
 Commits
 ~~~~~~~
 
-Release 1.2.1 has no release commit yet. The change is the patch in
-eco/patches, first committed as 43810fb and last changed in 5236632. Commit
-b7e6918 records the figures of run r27, and run r28 built both releases
-from a clean clone of it.
+The change is the patch in eco/patches, first committed as 43810fb and last
+changed in 5236632. Commit b7e6918 records the figures of run r27, and run
+r28 built both releases from a clean clone of it. Commit 9bf132b adds the
+copy's lock built from the locked files and the change's own faults, and
+run r29 built and signed off both releases from a clean clone of it.
+Commit RELEASE_COMMIT, the release commit, records run r29 and its sign-off
+records.
 
 Building
 ~~~~~~~~
@@ -82,12 +85,14 @@ part               what it does
 =================  =============================================================
 ``signoff-base``   release 1.2: synthesis to GDS and the hand-off views, the whole
                    sign-off run of signoff/helicon_bf.toml and ``make checks``
-``signoff-eco``    release 1.2.1 on top of it: the patched copy and its
-                   synthesis, the ECO stage on release 1.2's routed database
-                   (flow/eco_change.tcl), the GDS, timing and hand-off views of
-                   the changed layout in build/helicon_bf_eco, the changed
-                   masks, the whole sign-off run of signoff/helicon_bf_eco.toml
-                   in the copy and ``make checks`` on the changed layout
+``signoff-eco``    release 1.2.1 on top of it: the patched copy and its lock,
+                   the lock probe, the copy's synthesis, its testbench at
+                   ``LANES = 1`` and 3, the ECO stage on release 1.2's routed
+                   database (flow/eco_change.tcl), the GDS, timing and hand-off
+                   views of the changed layout in build/helicon_bf_eco, the
+                   changed masks, the whole sign-off run of
+                   signoff/helicon_bf_eco.toml in the copy, with the change's
+                   three faults, and ``make checks`` on the changed layout
 =================  =============================================================
 
 With ``make -k -j2 signoff`` both parts run side by side once release 1.2's
@@ -105,36 +110,48 @@ Run r26 made the layout change and ran the frozen, equivalence, routing,
 antenna, slack and electrical checks alone, which ended in ``SIGNOFF
 PARTIAL`` with every check that ran passed. Run r27 was the whole sign-off
 run of the changed layout in the patched copy of commit 3257352, with
-``--record``. It passed 28 checks and failed the lock. In run r28 a clean clone of commit b7e6918 with an
+``--record``. It passed 28 checks and failed the lock. In run r28 a clean
+clone of commit b7e6918 with an
 empty build folder ran ``make -k -j2 signoff`` in 90.5 minutes and then
 ``make -k -j2 release``. The changed layout came out equal to that of runs
 r26 and r27, and the whole and release runs of the change's configuration
 ended in ``SIGNOFF FAIL`` with 29 checks passed and the lock failed (goals 9
 of 9, record 19 of 19). ``make checks`` passed on the changed layout.
 
+Run r29 repeated run r28 on a clean clone of commit 9bf132b, against the
+renewed lock. ``make -k -j2 signoff`` took 101 minutes and ``make -k -j2
+release`` 71. Both layouts came out equal to those of run r28. The whole and
+the release runs of the change's configuration ended in ``SIGNOFF PASS``
+with 31 checks passed, the lock (1 of 1, the copy's lock of 35 files),
+goals (9 of 9), faults (3 of 3) and record (19 of 19) among them. Release
+1.2's runs ended in ``SIGNOFF PASS`` with 30 passed, and ``make checks``
+passed on both layouts. The copy's testbench passed its eleven runs at
+``LANES = 1`` and 3 (intervals 256 and 86 cycles, latencies 558 and 396),
+and the lock probe failed as it must (eco/README.rst, The lock).
+
 ========================================  ================================
 figure                                    release 1.2.1
 ========================================  ================================
-setup, worst (func, SS)                   +21.8 ps (r28)
-hold, worst (FF)                          +7.5 ps (r28)
-power on the workload at TT               85.75 mW (r28)
-IR drop, VDD and VSS                      0.88%, 0.91% (r27)
-DRC deck, judged markers                  0 (r27, r28)
+setup, worst (func, SS)                   +21.8 ps (r29)
+hold, worst (FF)                          +7.5 ps (r29)
+power on the workload at TT               85.75 mW (r29)
+IR drop, VDD and VSS                      0.88%, 0.91% (r29)
+DRC deck, judged markers                  0 (r27 to r29)
 LVS opens and shorts                      0, 0 (r27)
 bit-exact runs                            11 of 11, ``eps`` added (r27)
 coverage, lines and branches              99.81%, 99.64% (r27)
 mutants, all and control                  28 of 30, 20 of 20 (r27)
-synthesized logic cells (size check)      82,812 (r28)
-cells added, removed, moved, resized      0, 0, 0, 0 (r28)
-nets rerouted                             9 (r28)
+synthesized logic cells (size check)      82,812 (r29)
+cells added, removed, moved, resized      0, 0, 0, 0 (r29)
+nets rerouted                             9 (r29)
 setup into the five bits at SS            +407.6 ps, +428.7 ps before (r26)
 slew of the new reset net at SS           72.1 ps (r26)
 spares in use, free                       2, 838 (r26)
 ========================================  ================================
 
 Every other figure in the table of release 1.2 below reads the same for
-release 1.2.1 in run r28 and in ``make checks`` on the changed layout, with
-the equivalence proved against the patched RTL and two spares in use. The
+release 1.2.1 in runs r28 and r29 and in ``make checks`` on the changed
+layout, with the equivalence proved against the patched RTL and two spares in use. The
 size check counts the patched RTL synthesized afresh, which is only the
 reference of the equivalence proof. The changed layout keeps every cell of
 release 1.2. The hold figure is on the same path as in release 1.2, far
@@ -146,7 +163,7 @@ Masks
 
 Thirteen masks change, all in the routing layers (``make eco-masks``, which
 counts the shapes and vias of the GDS that only one release has, runs r27
-and r28):
+to r29):
 
 =========  ============  ==============  ===========================================
 layer      only in 1.2   only in 1.2.1   what changes
@@ -181,11 +198,17 @@ tb/tb.mk gain the run ``+test=eps``) and the READMEs of the bench and the
 cases. The patched copy carries the new versions, so the lock check of the
 change's configuration failed on them in runs r27 and r28. The sign-off
 command refuses a lock item on the pending list, so the lock could not be
-left open. The copy is held to the tree's own copies of the locked files,
-which the release 1.2 run compares with the lock (eco/README.rst, The lock).
-The lock has since been renewed with the change's three patches to the
-cases, the bench and the documents (03-cases.diff, 04-bench.diff and
-05-doc.diff). The sign-off and release runs against it are still to come.
+left open.
+
+The lock was then renewed with the change's three patches to the cases, the
+bench and the documents (03-cases.diff, 04-bench.diff and 05-doc.diff), 32
+files in all, and these three patches can no longer change. The release 1.2
+run compares the tree's 32 files with it. ``make eco-copy`` builds the
+copy's lock from those files alone, applying the three locked patches to
+the locked files and to nothing else, so that a bench or case change made by
+any other patch fails the copy's lock check. ``make eco-lock-probe`` shows
+that once (eco/README.rst, The lock). Both configurations passed the lock
+in run r29.
 
 Release 1.2
 -----------
@@ -212,8 +235,10 @@ SIGNOFF_JOBS=4`` (58 minutes) on that commit and build then ended in
 release 1.2 again from a clean clone of b7e6918, its final DEF came out
 equal to the release build's, its whole and release runs again ended in
 ``SIGNOFF PASS`` (30 passed, lock 3 of 3, goals 4 of 4, faults 6 of 6,
-record 19 of 19), and ``make checks`` passed. The sign-off record (doc/signoff_record.rst) gives run
-r28.
+record 19 of 19), and ``make checks`` passed. Run r29 did the same from a
+clean clone of 9bf132b, with the lock renewed for release 1.2.1, and its
+release run again ended in ``SIGNOFF PASS`` with the same figures. The
+sign-off record (doc/signoff_record.rst) gives run r29.
 
 Figures
 ~~~~~~~
@@ -274,7 +299,7 @@ total                   86.0 mW                          85.8 mW
 The registers gain 0.35 mW with the 56 spare flops on the tree. The logic
 and the buffers lose 0.58 mW together with the SLVT cells that the setup
 repair on the global routes no longer adds. Release 1.2.1 gives the same
-figures as release 1.2 (run r28).
+figures as release 1.2 (runs r28 and r29).
 
 Release 1.1
 -----------
@@ -413,11 +438,8 @@ Weaknesses
 Nothing is on the pending list. These weaknesses stand for releases 1.2 and
 1.2.1:
 
-- Release 1.2.1 is not signed off. Its sign-off and release runs failed
-  the lock alone (runs r27 and r28), and the runs against the renewed lock
-  are still to come (Release 1.2.1, Lock).
 - Hold at FF reads +7.0 ps in sign-off (run r24), and +7.5 ps on the same
-  path in release 1.2.1 (run r28), under the 10 ps margin that the block
+  path in release 1.2.1 (runs r28 and r29), under the 10 ps margin that the block
   aims to leave for flat timing at the chip. The path is the scan input
   from ``scan_in[7]`` to ``u_input.u_port.q[22]``. The flow's own timing read
   +12.0 ps at FF. The port budgets count from one register's clock, and
@@ -482,8 +504,14 @@ Nothing is on the pending list. These weaknesses stand for releases 1.2 and
   and the packing logic and by k-induction on a miter of the output stage
   (``make mutant-proofs``), which models the clock gate as an enable and
   holds ``scan_en`` at 0.
-- The fault runs are not in the change's configuration, and the workload at
-  ``LANES = 1`` and 3 was not run on the patched copy.
+- The change's two layout faults are caught by the frozen check's
+  ``base_layers`` item, because the sign-off command takes no goal as a
+  fault's catcher. No fault run checks that the goals ``cells_added`` and
+  ``cells_resized`` fail, although the fault copies' frozen check reads 1
+  for each of them (run r29).
+- The new cell's fault takes the first free run of fillers three cells
+  wide in the spare's row, 72 um from the spare, so it does not model a
+  change that a router would place beside the spare.
 
 Continuous integration
 ----------------------

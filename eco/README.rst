@@ -370,7 +370,8 @@ DEF it failed with ``FAIL COMPONENTS differ``.
 Results on release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Runs r26 (the layout change) and r27 (the whole sign-off run) give the
+Runs r26 (the layout change), r27 (the first whole sign-off run) and r29
+(both releases from a clean checkout, against the renewed lock) give the
 details. In short:
 
 =======================================  ==========================================
@@ -385,7 +386,9 @@ routing and antenna violations           0 and 0
 setup into the five bits at SS           +407.6 ps (+428.7 ps before)
 hold into the five bits at FF            +39.9 ps (+40.0 ps before)
 equivalence with the patched RTL         pass (the release netlist fails)
-whole sign-off run                       28 checks pass, the lock fails (below)
+whole sign-off run                       28 checks pass, the lock fails (r27);
+                                         ``SIGNOFF PASS``, 31 checks (r29)
+release run                              ``SIGNOFF PASS``, 31 checks (r29)
 spare check                              pass, two spares in use
 =======================================  ==========================================
 

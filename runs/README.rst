@@ -284,3 +284,6 @@ Records
   lock that it fails, and DRC seeds over the windows that the change touches.
 - r28_release_1_2_1.rst: releases 1.2 and 1.2.1 from one clean checkout by
   ``make signoff`` and ``make release``.
+- r29_release_1_2_1_signed.rst: releases 1.2 and 1.2.1 from one clean
+  checkout against the renewed lock, with the change's own faults, both
+  ``SIGNOFF PASS`` with ``--release``.
