@@ -12,7 +12,7 @@ the run records under runs/ give the details.
 =======  ===============  ============  ===============  ====================
 release  release commit   built from    sign-off runs    verdict
 =======  ===============  ============  ===============  ====================
-1.2.1    RELEASE_COMMIT   9bf132b       r26 to r29       SIGNOFF PASS
+1.2.1    f4e88b1          9bf132b       r26 to r29       SIGNOFF PASS
 1.2      a20b99a          8c82925       r24, r28, r29    SIGNOFF PASS
 1.1      15df44f          098029a       r20              SIGNOFF PASS
 1.0.1    1f34656          1f34656       r17              SIGNOFF PASS
@@ -69,7 +69,7 @@ changed in 5236632. Commit b7e6918 records the figures of run r27, and run
 r28 built both releases from a clean clone of it. Commit 9bf132b adds the
 copy's lock built from the locked files and the change's own faults, and
 run r29 built and signed off both releases from a clean clone of it.
-Commit RELEASE_COMMIT, the release commit, records run r29 and its sign-off
+Commit f4e88b1, the release commit, records run r29 and its sign-off
 records.
 
 Building
