@@ -512,6 +512,8 @@ Nothing is on the pending list. These weaknesses stand for releases 1.2 and
 - The new cell's fault takes the first free run of fillers three cells
   wide in the spare's row, 72 um from the spare, so it does not model a
   change that a router would place beside the spare.
+- No fault plants a change that reroutes more nets than the change's goal
+  of 14 allows, or that breaks the power goal.
 
 Continuous integration
 ----------------------
