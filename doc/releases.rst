@@ -564,6 +564,8 @@ d2efddb  22.9 minutes  four lanes, load average 2.1 at the start and 1.7 at the
                        sign-off checks 18.2 minutes
 afb42e3  28.6 minutes  with the ECO stage, beside three DRC runs of run r25
 98be6ff  28.6 minutes  with release 1.2.1 chained after 1.2, on an idle machine
+fde6ae4  22.9 minutes  with the copy's lock and the change's faults, through
+                       ``.ci/run`` with an empty home folder, on an idle machine
 =======  ============  ==========================================================
 
 A run of the same lanes while other runs loaded the machine more (load
