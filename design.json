@@ -66,7 +66,8 @@
       "+test=stalls +case=lines +seed=2",
       "+test=gaps +seed=3",
       "+test=reset",
-      "+test=reset_cycles"
+      "+test=reset_cycles",
+      "+test=eps"
     ]
   },
   "spec": "doc/plan.rst",

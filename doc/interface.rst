@@ -69,8 +69,12 @@ Out-of-range fields are handled as follows.
 
 - ``K`` of 5, 6 or 7 is taken as 4.
 - ``N = 0`` is taken as 65536.
-- An ``eps`` that is negative (sign bit set, -0 included), infinite, NaN or
-  subnormal is taken as +0.
+- An ``eps`` of +0 or a positive subnormal (sign bit clear, exponent field
+  zero) is taken as +0, which means no loading.
+- An ``eps`` that is negative (sign bit set, -0 and negative subnormals
+  included), infinite or NaN marks a damaged beat. Its ``eps`` is taken as
+  the reset value, 1/64 (0x3C800000), and its ``K`` and ``N`` follow the
+  rules above.
 
 Lines
 ~~~~~
@@ -141,6 +145,7 @@ configuration beat while a line is in progress    applies to the next line
 two configuration beats before a line             the later one applies
 configuration beat between the beats of a         applies to that line if the line's first sample has not
 line's first sample                               yet received its last beat, else to the next line
+damaged configuration beat                        follows the rules above like any other, with ``eps`` 1/64
 sample complete while the ``next`` slot is full   its beats wait in the FIFO
 FIFO full                                         ``in_ready`` is low; no beat is lost
 output buffer full                                solver programs and then frames wait; nothing is lost

@@ -259,8 +259,11 @@ stage counts beats and samples. When the last beat of a sample is written
 it marks the slot full and, for a line's first sample, copies the shadow
 configuration into the line configuration that travels with the sample.
 Configuration beats therefore never wait, and the last one before a line's
-first sample applies to that line. Sample beats wait at the FIFO output
-while the ``next`` slot is full.
+first sample applies to that line. Before the shadow configuration is
+loaded, a damaged ``eps`` (sign bit set, so -0 and negative subnormals too,
+infinite or NaN) is replaced by the reset value 1/64, and a positive
+subnormal one by +0, as the interface document gives.
+Sample beats wait at the FIFO output while the ``next`` slot is full.
 
 Register file (``hbf_regfile``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

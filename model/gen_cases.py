@@ -161,6 +161,75 @@ def case_short(rng):
     return stream
 
 
+def case_eps(rng):
+    stream = Stream()
+    damaged = lambda eps, k, n: model.config_word(eps, k, n)
+
+    # one line for each class of eps, most damaged ones after a usable one
+    lines = [
+        (fp_bits(2.0 ** -3), 1, 4),
+        (fp.NEG_ZERO, 1, 4),
+        (fp_bits(2.0 ** -2), 1, 4),
+        (fp_bits(-0.25), 1, 4),
+        (fp.POS_ZERO, 1, 4),
+        (fp.POS_INF, 0, 3),
+        (0x00000123, 1, 4),
+        (fp.NEG_INF, 2, 6),
+        (fp_bits(2.0 ** -5), 1, 4),
+        (0x7FC12345, 1, 4),
+        (fp_bits(2.0 ** -4), 1, 4),
+        (0x807FFFFF, 7, 9),
+        (fp_bits(2.0 ** -1), 1, 4),
+        (0xFFA00001, 1, 4),
+        (fp.MIN_NORMAL, 1, 4),
+        (fp_bits(-(2.0 ** -6)), 1, 3),
+    ]
+    for eps, k, n in lines:
+        stream.config(eps, k, n)
+        stream.samples(random_samples(rng, n))
+
+    # damaged beat inside a line's last sample applies to the next line only
+    stream.config(fp_bits(2.0 ** -3), 1, 4)
+    block = random_samples(rng, 4)
+    stream.samples(block[:3])
+    stream.sample(block[3], {4: [damaged(0xC0000000, 1, 4)]})
+    stream.samples(random_samples(rng, 4))
+
+    # damaged beat between the beats of a line's first sample applies to that line
+    stream.config(fp_bits(2.0 ** -2), 2, 9)
+    block = random_samples(rng, 5)
+    stream.sample(block[0], {2: [damaged(0xFFC00000, 1, 5)]})
+    stream.samples(block[1:])
+
+    # the same just before the first sample's last beat, then +0 overrides a damaged beat there
+    stream.config(fp_bits(2.0 ** -4), 1, 6)
+    block = random_samples(rng, 4)
+    stream.sample(block[0], {7: [damaged(0x80000000, 1, 4)]})
+    stream.samples(block[1:])
+    block = random_samples(rng, 4)
+    stream.config(0xBF800000, 1, 4)
+    stream.sample(block[0], {6: [model.config_word(fp.POS_ZERO, 1, 4)]})
+    stream.samples(block[1:])
+
+    # back to back: damaged then usable, usable then damaged
+    stream.config(fp.NEG_INF, 0, 3)
+    stream.config(fp_bits(2.0 ** -5), 1, 4)
+    stream.samples(random_samples(rng, 4))
+    stream.config(fp_bits(2.0 ** -5), 0, 3)
+    stream.config(0x7F800001, 1, 4)
+    stream.samples(random_samples(rng, 4))
+
+    # damaged beat in the middle of a line, then overridden before the next line
+    stream.config(fp_bits(2.0 ** -3), 1, 5)
+    block = random_samples(rng, 5)
+    stream.samples(block[:2])
+    stream.sample(block[2], {3: [damaged(0xFF800000, 1, 4)]})
+    stream.samples(block[3:])
+    stream.config(fp.POS_ZERO, 1, 4)
+    stream.samples(random_samples(rng, 4))
+    return stream
+
+
 def full_scale_patterns(rng):
     """Samples of +32767 and -32768 that drive the windowed sums to their extremes."""
     low = FULL_NEGATIVE
@@ -284,6 +353,7 @@ CASES = [
     ("stress", case_stress, 6),
     ("reset_a", case_reset_a, 7),
     ("reset_b", case_reset_b, 8),
+    ("eps", case_eps, 9),
 ]
 
 

@@ -76,7 +76,9 @@ def decode_beat(word):
 def sanitize(word):
     eps = word & 0xFFFFFFFF
     biased = (eps >> 23) & 0xFF
-    if eps >> 31 or biased == 0 or biased == 0xFF:
+    if eps >> 31 or biased == 0xFF:
+        eps = EPS_RESET
+    elif biased == 0:
         eps = fp.POS_ZERO
     k = min((word >> 32) & 7, 4)
     n = (word >> 48) & 0xFFFF

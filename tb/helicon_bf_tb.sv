@@ -783,7 +783,7 @@ module helicon_bf_tb;
         if (first_case == "") first_case = "workload";
         input_mode = INPUT_PACED;
       end
-      "lines", "range", "short", "singular": begin
+      "lines", "range", "short", "singular", "eps": begin
         if (first_case == "") first_case = test_name;
       end
       "stalls": begin

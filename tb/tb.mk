@@ -15,7 +15,7 @@ TB_SOURCES ?= rtl/hbf_pkg.sv $(filter-out rtl/hbf_pkg.sv,$(sort $(wildcard rtl/*
 # One run a word, its plusargs joined by commas
 TB_RUNS ?= test=workload test=lines test=range test=short test=singular \
            test=stalls,seed=1 test=stalls,case=lines,seed=2 test=gaps,seed=3 \
-           test=reset test=reset_cycles
+           test=reset test=reset_cycles test=eps
 
 # Frame length and output interval for the other sizes
 TB_INTERVAL_1 = 256

@@ -166,7 +166,10 @@ module tb_input_stage;
     logic [7:0] exponent;
     if (beat.kind) begin
       exponent = beat.data[30:23];
-      shadow_eps = (beat.data[31] || exponent == 8'h00 || exponent == 8'hFF) ? 32'h0 : beat.data[31:0];
+      if (beat.data[31] || exponent == 8'hFF)
+        shadow_eps = EPS_RESET;
+      else
+        shadow_eps = exponent == 8'h00 ? 32'h0 : beat.data[31:0];
       shadow_k = beat.data[34:32] > 3'd4 ? 3'd4 : beat.data[34:32];
       shadow_n = beat.data[63:48] == 16'd0 ? 65536 : int'(beat.data[63:48]);
     end else begin
@@ -217,7 +220,7 @@ module tb_input_stage;
       1: return 32'h7F80_0000;
       2: return 32'hFF80_0000;
       3: return 32'h7FC0_0001;
-      4: return {9'h000, 23'($urandom)};
+      4: return $urandom_range(1) ? {9'h000, 23'($urandom)} : {9'h100, 23'($urandom)};
       5: return {1'b1, 8'($urandom_range(254, 1)), 23'($urandom)};
       default: return {1'b0, 8'($urandom_range(254, 1)), 23'($urandom)};
     endcase
@@ -522,8 +525,8 @@ module tb_input_stage;
     push_samples(1);
     stream.push_back(config_beat(32'h0080_0000, 3'd3, 16'd1));
     push_samples(1);
-    directed = '{'{1'b1, 3'd4, 32'h3F80_0000}, '{1'b1, 3'd4, 32'h0}, '{1'b1, 3'd4, 32'h0},
-                 '{1'b1, 3'd0, 32'h0}, '{1'b1, 3'd1, 32'h0}, '{1'b1, 3'd2, 32'h0},
+    directed = '{'{1'b1, 3'd4, 32'h3F80_0000}, '{1'b1, 3'd4, EPS_RESET}, '{1'b1, 3'd4, EPS_RESET},
+                 '{1'b1, 3'd0, EPS_RESET}, '{1'b1, 3'd1, EPS_RESET}, '{1'b1, 3'd2, 32'h0},
                  '{1'b1, 3'd3, 32'h0080_0000}};
     drain(20000);
     finish_test("out_of_range");
