@@ -15,7 +15,6 @@ include tb/tb.mk
 include tests/unit/gateduty.mk
 include scripts/checks.mk
 include tests/mutants/mutants.mk
-include eco/eco.mk
 
 .PHONY: all model model-test generated check-generated unit bench mutants lanes-regression \
         early check-layout layout-signoff layout-checks ci signoff release record
@@ -76,14 +75,10 @@ include scripts/ci.mk
 
 # Every level from a clean checkout to GDS, the whole sign-off run and the project's own checks,
 # each with its output kept for the sign-off record; SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-# make signoff builds release 1.2 and signs it off (signoff-base), then carries the loading factor
-# change into its layout and signs that off (signoff-eco, eco/eco.mk). With -k both run; with -j2
-# they run side by side once the release layout is built.
 SIGNOFF_FLAGS ?=
-signoff:
-	$(MAKE) signoff-base signoff-eco
-
 .PHONY: signoff-base release-base
+signoff: signoff-base
+
 signoff-base: handoff
 	@mkdir -p $(REPORTS)
 	status=0; \
@@ -94,9 +89,8 @@ signoff-base: handoff
 	[ $$checks = 0 ] || status=1; \
 	exit $$status
 
-# release runs on the same builds, after make signoff: release 1.2, then release 1.2.1
-release:
-	$(MAKE) release-base eco-release
+# release run on the same build, after make signoff
+release: release-base
 
 release-base:
 	$(SIGNOFF) run $(CONFIG) --release --out $(REPORTS)/release -j $(SIGNOFF_JOBS) 2>&1 | tee $(REPORTS)/release.log

@@ -35,8 +35,18 @@ and finds the lock not applicable when there is none. For releases 1.1 and
 SIGNOFF_FLAGS=--record``, which renewed ``runs/signoff.csv``. The renewed
 figures were committed in that checkout as the release commit, and the
 release run followed on the same build. Release 1.1 stays buildable from
-commit 15df44f and release 1.0.1 from commit 1f34656. Today's tree builds
-release 1.2 as the first part of ``make signoff``.
+commit 15df44f and release 1.0.1 from commit 1f34656.
+
+Releases 1.2 and 1.2.1 are both built from commit f4e88b1, whose ``make
+signoff`` builds release 1.2 and then carries the loading factor change into
+its layout in the metal layers alone (Release 1.2.1, Building). Each release
+was judged against the locked bench of its own tree. Release 1.2's tree
+held the bench and cases before the change, and the lock of release 1.2.1
+held them in that form too, with the change's three test patches beside
+them. Since release 1.3 the lock holds the bench and cases with the change
+in place and no patch, so a release run of an older commit must be given
+the lock of its own time beside the checkout, or its lock check fails on
+the bench files that the change altered.
 
 Release 1.2.1
 -------------
@@ -50,8 +60,9 @@ rule stay as they were. The new ``eps`` case covers each class of ``eps``
 and damaged beats at line boundaries and between the beats of a line's first
 sample, and 17 of the 39 outputs of the ``range`` case change. The design
 review has the change's review cases (doc/design_review.rst, Review of the
-damaged loading factor change), and eco/README.rst describes the patch, the
-ECO plan and the sign-off configuration.
+damaged loading factor change), and eco/README.rst at the release commit
+describes the patch, the ECO plan and the sign-off configuration.
+doc/metal_changes.rst keeps what the next such change needs.
 
 Release 1.2 is treated as taped out, so the change is made in the metal
 layers alone. Two spare cells of cluster ``c01_r01`` (a ``NOR2x1`` and a
@@ -75,8 +86,8 @@ records.
 Building
 ~~~~~~~~
 
-The tree holds release 1.2's RTL, bench and scripts unchanged, so ``make
-handoff`` still builds release 1.2's database, and its final DEF is equal
+At the release commit the tree holds release 1.2's RTL, bench and scripts
+unchanged, so ``make handoff`` builds release 1.2's database, and its final DEF is equal
 to the release's. ``make eco-copy`` applies the patch to a copy of the tree
 in build/eco/patched. ``make signoff`` then runs two parts:
 
