@@ -40,11 +40,6 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco.inputs
 	  ECO_MODE=$$mode THREADS=$(PNR_THREADS) $(PNR_CMD) -log $(BUILD)/eco/eco_$$mode.log flow/eco.tcl || exit 1; \
 	done
 
-# Metal-only change: laypnr's router cures antennas with diodes or repeaters unless told to use
-# metal bridges alone.
-ECO_ROUTE_ARGS = -bridge_antennas
-export ECO_ROUTE_ARGS
-
 # timing of the final layout, one mode and corner a session as sign-off reads it
 $(BUILD)/timing/summary.txt: $(BUILD)/timing.inputs
 	@mkdir -p $(BUILD)/timing
