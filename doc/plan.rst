@@ -555,6 +555,57 @@ almost all of it, so the enables are kept as they are. Leaving a factor-store
 port idle for a repeated address would also keep its macro clock off, about
 0.48 mW on the memories' Liberty, and is not done either.
 
+Register banks
+~~~~~~~~~~~~~~
+
+A register bank is the set of registers that share one load condition, their
+enable, and hold their value in every other cycle. In the synthesized netlist
+a register has an enable when one net at one value forces its next state to
+equal its present value, or two nets do together, as an enable beside the
+synchronous reset does. A condition that also fixes the present value, such
+as the next state agreeing with the register, is not an enable. The
+registers whose hold condition is the same form a bank, and every register
+behind one clock gate belongs to that gate's bank. A register whose next
+state does not read its own state loads in every cycle and is in no bank.
+
+Every bank of 3 or more registers must be driven by a clock gate. The width
+follows from the energy of one clock cycle at the TT corner (0.7 V, 25 C),
+taken from the kit's sequential Liberty at a clock slew of 40 ps. The
+internal energy adds the rising and the falling edge and the VDD and VSS
+tables, as the power report does, and the pin's capacitance adds C V^2.
+
+=====================================  =======  =============  =========  =========
+pin, state                             C, fF    internal, fJ   CV^2, fJ   cycle, fJ
+=====================================  =======  =============  =========  =========
+``DFFHQNx1`` CLK, value held           0.490    1.255          0.240      1.495
+``SDFHx1`` CLK, value held             0.492    1.291          0.241      1.532
+``ICGx1`` CLK, enable low              2.274    0.473          1.114      1.587
+``ICGx1`` CLK and GCLK, enable high    2.274    0.937 + 0.714  1.114      2.765
+=====================================  =======  =============  =========  =========
+
+The GCLK figure is read at a load of 1.44 fF, three flop clock pins. In a
+cycle with its enable low the gate spares every register of the bank its
+clock pin, and in every cycle it costs its own. With the enable high in a
+fraction ``d`` of the cycles, a bank of ``N`` registers gains when
+``N (1 - d) E_reg > (1 - d) E_low + d E_high``.
+
+The width assumes an enable that is high in half of the cycles (``d = 0.5``),
+far above the 3.3% that the gates of the present banks see in the workload.
+With the scan flop, which replaces every register after scan, that gives
+``N > (0.794 + 1.383) / 0.766 = 2.84``, so a bank of 3 gains and a bank of 2
+does not. A bank of 3 still gains while its enable is high in up to 52% of
+the cycles, and a bank of 2 only below 35%. The estimate leaves out the hold
+multiplexer that a gate makes unnecessary and the leakage (about 3 nW a
+gate), so it errs toward fewer gates.
+
+``make check_gating`` finds the banks in the synthesized netlist before scan,
+from the functions of the cells in the Liberty files that synthesis reads,
+and fails on every bank of 3 or more registers without a clock gate. Its
+report lists each bank with its load condition and gate, the narrower banks,
+and every register whose hold condition it could not decide. Note that a
+counter's upper bits hold while its lower bits are not all ones, so part of
+a counter without an enable can appear as a bank of its own.
+
 Physical plan
 -------------
 
