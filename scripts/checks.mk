@@ -31,11 +31,11 @@ CELL_MODELS = $(CHECKS_BUILD)/cells/cells.f
 
 .PHONY: checks check_vt_share check_utilization check_accumulator_slack check_clock_slew \
         check_scan_shift check_reset check_equiv layout_netlist check_lef_tracks check_liberty_ports \
-        check_flat_timing check_spares
+        check_flat_timing check_spares check_gating
 
 checks: check_vt_share check_utilization check_accumulator_slack check_clock_slew \
         check_scan_shift check_reset check_equiv check_lef_tracks check_liberty_ports check_flat_timing \
-        check_spares
+        check_spares check_gating
 
 check_vt_share:
 	$(PYTHON) scripts/check_vt_share.py $(LAYOUT_DEF)
@@ -46,6 +46,20 @@ check_utilization:
 check_spares:
 	$(PYTHON) scripts/check_spares.py $(LAYOUT_DEF) flow/settings.tcl \
 	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# Clock gates of the enabled register banks, in the synthesized netlist before scan, from the
+# functions of the cells in the Liberty files that synthesis reads
+NLDM_DIR = $(PLATFORM_DIR)/lib/NLDM
+SYNTH_LIBERTY = $(NLDM_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach vt,LVT SLVT,$(NLDM_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(NLDM_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(NLDM_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(NLDM_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach macro,$(MACROS),$(NLDM_DIR)/$(macro).lib)
+GATING_REPORT ?= $(BUILD)/checks/gating/report.txt
+
+check_gating:
+	@mkdir -p $(dir $(GATING_REPORT))
+	$(PYTHON) scripts/check_gating.py $(SYNTH_NETLIST) --liberty $(SYNTH_LIBERTY) --report $(GATING_REPORT)
 
 check_accumulator_slack:
 	$(timing_command_given)
