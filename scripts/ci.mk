@@ -37,7 +37,7 @@ ci:
 	$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) ci-lanes || lanes=$$?; \
 	echo "ci: load average $$(cut -d ' ' -f 1-3 /proc/loadavg) at the end"; \
 	$(PYTHON) scripts/ci_summary.py $(CI_LOGS) --start $$start --make-status $$lanes \
-	  --lane layout=place,route,layout-signoff --lane early=early,check-layout,check_equiv \
+	  --lane layout=place,route,layout-signoff --lane early=early,check-layout,check_gating,check_equiv \
 	  --lane bench=model-test,check-generated,bench,mutants --lane proofs=mutant-proofs,lanes-regression
 
 ci-lanes: ci-layout-signoff ci-equiv ci-bench ci-proofs
@@ -58,6 +58,7 @@ ci-layout-signoff: ci-layout-route
 ci-early: ci-layout-place
 	$(call ci_step,early,early,$(CI_MAKE) -o $(BUILD)/place/$(DESIGN).odb early SIGNOFF_JOBS=$(CI_EARLY_THREADS))
 	$(call ci_step,early,check-layout,$(CI_MAKE) -o $(BUILD)/place/$(DESIGN).odb check-layout)
+	$(call ci_step,early,check_gating,$(CI_MAKE) -o $(BUILD)/synth/$(DESIGN).v check_gating)
 
 CI_EQUIV_THREADS = EQUIV_THREADS=$(CI_EARLY_THREADS) STA_THREADS=$(CI_EARLY_THREADS)
 ci-equiv: ci-early ci-layout-route
