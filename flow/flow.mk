@@ -41,7 +41,8 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 timing: $(BUILD)/timing/summary.txt
-handoff: $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/final/$(DESIGN).gds $(BUILD)/timing/summary.txt
+handoff: $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/final/$(DESIGN).gds $(BUILD)/timing/summary.txt \
+  $(BUILD)/handoff/lvs_netlist.log
 
 # Keep the hashes and checkpoints, which make would otherwise delete as intermediate files.
 .PRECIOUS: $(BUILD)/%.inputs $(BUILD)/%/$(DESIGN).odb
@@ -84,3 +85,15 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/gds.inputs
 	  $(addprefix --cells ,$(GDS_CELLS)) --allow-empty 'fakeram*' --allow-empty 'fakeregfile*' \
 	  2>&1 | tee $(BUILD)/final/merge_gds.log
 
+# The LVS netlist is written with the other hand-off views and held to the final layout, pin by
+# pin with the supplies, before the hand-off counts as done. The cell and macro LEFs give the pins
+# that a supply net joins by name, such as ( * VDD ). The log is written only when the check passes,
+# so a failed check runs again.
+LVS_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+LVS_NETLIST_CHECK = $(PYTHON) scripts/check_lvs_netlist.py $(addprefix --lef ,$(LVS_LEFS))
+$(BUILD)/handoff/$(DESIGN)_lvs.v: $(BUILD)/handoff/$(DESIGN).lef ;
+$(BUILD)/handoff/lvs_netlist.log: $(BUILD)/handoff/$(DESIGN)_lvs.v $(BUILD)/final/$(DESIGN).def scripts/check_lvs_netlist.py
+	@rm -f $@
+	$(LVS_NETLIST_CHECK) $(BUILD)/final/$(DESIGN).def $< 2>&1 | tee $@.new
+	mv $@.new $@

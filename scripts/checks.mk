@@ -31,11 +31,11 @@ CELL_MODELS = $(CHECKS_BUILD)/cells/cells.f
 
 .PHONY: checks check_vt_share check_utilization check_accumulator_slack check_clock_slew \
         check_scan_shift check_reset check_equiv layout_netlist check_lef_tracks check_liberty_ports \
-        check_flat_timing check_spares check_gating
+        check_flat_timing check_spares check_gating check_lvs_netlist
 
 checks: check_vt_share check_utilization check_accumulator_slack check_clock_slew \
         check_scan_shift check_reset check_equiv check_lef_tracks check_liberty_ports check_flat_timing \
-        check_spares check_gating
+        check_spares check_gating check_lvs_netlist
 
 check_vt_share:
 	$(PYTHON) scripts/check_vt_share.py $(LAYOUT_DEF)
@@ -60,6 +60,10 @@ GATING_REPORT ?= $(BUILD)/checks/gating/report.txt
 check_gating:
 	@mkdir -p $(dir $(GATING_REPORT))
 	$(PYTHON) scripts/check_gating.py $(SYNTH_NETLIST) --liberty $(SYNTH_LIBERTY) --report $(GATING_REPORT)
+
+# the hand-off's LVS netlist against the layout under check
+check_lvs_netlist:
+	$(LVS_NETLIST_CHECK) $(LAYOUT_DEF) $(HANDOFF)/$(DESIGN)_lvs.v
 
 check_accumulator_slack:
 	$(timing_command_given)
