@@ -107,6 +107,22 @@ command = "make check_flat_timing FLAT_CORNERS=SS"
 says = "have no Liberty cell and stay black boxes"
 needs = ["build/helicon_bf/handoff/helicon_bf.v", "build/helicon_bf/handoff/helicon_bf_SS.spef"]
 
+# The hand-off's LVS netlist with two pins of one cell swapped
+[[fault]]
+name = "swapped_lvs_pins"
+build = "python3 tests/faults/swap_lvs_pins.py"
+command = "make check_lvs_netlist"
+says = "2 differences between the netlist and the layout: pin on a different net 2"
+needs = ["build/helicon_bf/final/helicon_bf.def", "build/helicon_bf/handoff/helicon_bf_lvs.v"]
+
+# An enabled register bank that loads through its own multiplexer, resynthesized
+[[fault]]
+name = "enabled_bank_without_gate"
+patch = "tests/faults/gating_mux.diff"
+build = "make synth SYNTH_THREADS=4"
+command = "make check_gating"
+says = "FAIL u_convert.delta"
+
 # Spare cells, one cluster taken out of the final layout
 [[fault]]
 name = "missing_spare_cluster"
