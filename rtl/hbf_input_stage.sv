@@ -34,7 +34,8 @@ module hbf_input_stage (
   logic [6:0]   held;
   logic         held_full;
   logic         held_last;
-  logic         types [DEPTH];
+  logic [DEPTH-1:0] types;
+  logic [DEPTH-1:0] types_next;
 
   logic         head_type;
   logic         slot_open;
@@ -99,15 +100,21 @@ module hbf_input_stage (
     in_ready <= !rst_early && (issue || !(held_full || (held_last && in_valid && in_ready)));
 
   // write the FIFO
-  always_ff @(posedge clk)
-    if (rst)
-      write_pointer <= '0;
-    else if (port_valid)
-      write_pointer <= write_pointer + 7'd1;
-
-  always_ff @(posedge clk)
+  // The type flags have no reset, so a row written in a reset cycle still
+  // takes the port's type.
+  always_comb begin
+    types_next = types;
     if (port_valid)
-      types[write_pointer[5:0]] <= port_type;
+      types_next[write_pointer[5:0]] = port_type;
+  end
+
+  hbf_en_reg #(.WIDTH(DEPTH + 7)) u_write_side (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || port_valid),
+    .d       ({types_next, rst ? 7'd0 : write_pointer + 7'd1}),
+    .q       ({types, write_pointer})
+  );
 
   // issue reads in order
   assign fifo_count   = write_pointer - read_pointer;
@@ -116,19 +123,17 @@ module hbf_input_stage (
   assign issue        = !rst && fifo_count != 7'd0 && (head_type || slot_open);
   assign issue_sample = issue && !head_type;
 
-  always_ff @(posedge clk)
-    if (rst)
-      read_pointer <= '0;
-    else if (issue)
-      read_pointer <= read_pointer + 7'd1;
-
-  always_ff @(posedge clk)
-    if (rst)
-      issued_beats <= '0;
-    else if (frame_start)
-      issued_beats <= {3'd0, issue_sample};
-    else if (issue_sample)
-      issued_beats <= issued_beats + 4'd1;
+  // Open the read side's gate whenever the FIFO holds a beat, because issue
+  // itself is too deep for a gate enable. The pointer and count add issue and
+  // issue_sample, so an open cycle without a read leaves them unchanged.
+  hbf_en_reg #(.WIDTH(11)) u_read_side (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || frame_start || write_pointer != read_pointer),
+    .d       (rst ? 11'd0 : {read_pointer + 7'(issue),
+                             (frame_start ? 4'd0 : issued_beats) + 4'(issue_sample)}),
+    .q       ({read_pointer, issued_beats})
+  );
 
   hbf_sram_fifo u_fifo (
     .clk          (clk),
@@ -195,11 +200,13 @@ module hbf_input_stage (
   assign line_last    = sample_index == line_length - 16'd1;
   assign capture_line = last_beat && line_first;
 
-  always_ff @(posedge clk)
-    if (rst)
-      sample_index <= '0;
-    else if (last_beat)
-      sample_index <= line_last ? 16'd0 : sample_index + 16'd1;
+  hbf_en_reg #(.WIDTH(17)) u_position (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || last_beat),
+    .d       (rst ? 17'd0 : {line_last ? 16'd0 : sample_index + 16'd1, line_first}),
+    .q       ({sample_index, next_first})
+  );
 
   hbf_en_reg #(.WIDTH(50)) u_line (
     .clk     (clk),
@@ -219,12 +226,6 @@ module hbf_input_stage (
       next_full <= 1'b1;
     else if (frame_start)
       next_full <= 1'b0;
-
-  always_ff @(posedge clk)
-    if (rst)
-      next_first <= 1'b0;
-    else if (last_beat)
-      next_first <= line_first;
 
   // Enable the checks only once a reset has acted, because the state is
   // arbitrary before it.
