@@ -65,24 +65,33 @@ module hbf_frame_seq #(
       frame_start <= start;
 
   // count the frame, then hold at its last cycle
-  always_ff @(posedge clk)
-    if (rst)
-      frame_cycle <= LAST_CYCLE;
-    else if (start)
-      frame_cycle <= 8'd0;
-    else if (frame_cycle != LAST_CYCLE)
-      frame_cycle <= frame_cycle + 8'd1;
+  // The gate opens on a waiting sample rather than on start, which is too deep
+  // for a gate enable. The count saturates, so a cycle that opens the gate
+  // without a start leaves it at its last cycle.
+  hbf_en_reg #(.WIDTH(8)) u_frame_cycle (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || next_full || frame_cycle != LAST_CYCLE),
+    .d       (rst ? LAST_CYCLE : start ? 8'd0
+              : frame_cycle == LAST_CYCLE ? LAST_CYCLE : frame_cycle + 8'd1),
+    .q       (frame_cycle)
+  );
 
-  // advance the sample and window counters
+  // advance the sample counters
+  hbf_en_reg #(.WIDTH(8)) u_sample (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || frame_start),
+    .d       (rst ? 8'd0 : {index, sample_slot == 4'd9 ? 4'd0 : sample_slot + 4'd1}),
+    .q       ({sample_index, sample_slot})
+  );
+
+  // advance the window counters
   always_ff @(posedge clk)
     if (rst) begin
-      sample_index  <= '0;
-      sample_slot   <= '0;
       window_lane   <= '0;
       window_buffer <= 1'b0;
     end else if (frame_start) begin
-      sample_index <= index;
-      sample_slot  <= sample_slot == 4'd9 ? 4'd0 : sample_slot + 4'd1;
       if (complete) begin
         window_lane <= window_lane == LAST_LANE ? 2'd0 : window_lane + 2'd1;
         if (window_lane == LAST_LANE)
