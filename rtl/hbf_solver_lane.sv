@@ -80,6 +80,7 @@ module hbf_solver_lane #(
   hbf_solver_program u_program (
     .clk                   (clk),
     .rst                   (rst),
+    .scan_en               (scan_en),
     .start                 (start),
     .running               (running),
     .read_a_enable         (read_a_enable),

@@ -4,6 +4,7 @@
 module hbf_solver_program (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   output logic        running,
   output logic        read_a_enable,
@@ -49,24 +50,14 @@ module hbf_solver_program (
   logic [70:0] word;
 
   // program counter, one cycle ahead of the word
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pointer <= '0;
-      running <= 1'b0;
-      word <= '0;
-    end else if (start && !running) begin
-      pointer <= 8'd1;
-      running <= 1'b1;
-      word <= rom;
-    end else if (running && last) begin
-      pointer <= '0;
-      running <= 1'b0;
-      word <= '0;
-    end else if (running) begin
-      pointer <= pointer + 8'd1;
-      word <= rom;
-    end
-  end
+  // A start comes only while the program is idle, at pointer 0.
+  hbf_en_reg #(.WIDTH(80)) u_counter (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || start || running),
+    .d       (rst || running && last ? '0 : {running ? pointer + 8'd1 : 8'd1, 1'b1, rom}),
+    .q       ({pointer, running, word})
+  );
 
   // control words
   always_comb begin
