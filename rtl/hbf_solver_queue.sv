@@ -43,18 +43,27 @@ module hbf_solver_queue #(
 
   // Pointers and fill
 
+  hbf_en_reg #(.WIDTH(POINTER)) u_write_pointer (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || push),
+    .d       (rst ? '0 : write_pointer + 1'b1),
+    .q       (write_pointer)
+  );
+
+  hbf_en_reg #(.WIDTH(POINTER)) u_read_pointer (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || take),
+    .d       (rst ? '0 : read_pointer + 1'b1),
+    .q       (read_pointer)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+    if (rst)
       count <= '0;
-    end else begin
-      if (push)
-        write_pointer <= write_pointer + 1'b1;
-      if (take)
-        read_pointer <= read_pointer + 1'b1;
+    else
       count <= count + (POINTER + 1)'(push) - (POINTER + 1)'(take);
-    end
   end
 
   // Overflow check
