@@ -5,6 +5,7 @@ module hbf_solver_ctrl #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic [LANES-1:0] start_request,
   input  logic             output_room,
   output logic [LANES-1:0] start_grant,
@@ -26,7 +27,6 @@ module hbf_solver_ctrl #(
   always_ff @(posedge clk) begin
     if (rst) begin
       turn <= '0;
-      since <= 7'(SPACING - 1);
       start_grant <= '0;
       reserve <= 1'b0;
     end else begin
@@ -36,11 +36,16 @@ module hbf_solver_ctrl #(
         start_grant[turn] <= 1'b1;
         turn <= turn == TURN'(LANES - 1) ? '0 : turn + 1'b1;
       end
-      if (start_grant != '0)
-        since <= 7'd1;
-      else if (since < 7'(SPACING - 1))
-        since <= since + 7'd1;
     end
   end
+
+  // count the cycles since the last grant, up to the spacing
+  hbf_en_reg #(.WIDTH(7)) u_since (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || start_grant != '0 || since < 7'(SPACING - 1)),
+    .d       (rst ? 7'(SPACING - 1) : start_grant != '0 ? 7'd1 : since + 7'd1),
+    .q       (since)
+  );
 
 endmodule

@@ -262,6 +262,7 @@ module helicon_bf #(
   hbf_solver_ctrl #(.LANES(LANES)) u_solver_ctrl (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .start_request (start_request),
     .output_room   (output_room),
     .start_grant   (start_grant),

@@ -12,7 +12,9 @@ SOLVER_LANE_SOURCES := rtl/hbf_pkg.sv rtl/hbf_en_reg.sv rtl/hbf_clock_gate.sv \
                        rtl/hbf_solver_program.sv rtl/hbf_solver_queue.sv rtl/hbf_solver_mac.sv \
                        rtl/hbf_solver_lane.sv rtl/hbf_solver_ctrl.sv \
                        tests/unit/solver/tb_solver_lane.sv
-SOLVER_CTRL_SOURCES := rtl/hbf_pkg.sv rtl/hbf_solver_ctrl.sv tests/unit/solver/tb_solver_ctrl.sv
+SOLVER_CTRL_SOURCES := rtl/hbf_pkg.sv rtl/hbf_en_reg.sv rtl/hbf_clock_gate.sv \
+                       tests/unit/front/ICGx1_ASAP7_75t_L.sv rtl/hbf_solver_ctrl.sv \
+                       tests/unit/solver/tb_solver_ctrl.sv
 
 # Run a bench and pass only if it exits cleanly with a summary line and no failure
 # $(1) log, $(2) command

@@ -23,6 +23,7 @@ module tb_solver_ctrl;
   hbf_solver_ctrl #(.LANES(LANES)) dut (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .start_request (start_request),
     .output_room   (output_room),
     .start_grant   (start_grant),
