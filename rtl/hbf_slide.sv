@@ -92,12 +92,13 @@ module hbf_slide #(
       running <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (slide_start)
-      step <= 8'd0;
-    else if (running)
-      step <= step + 8'd1;
-  end
+  hbf_en_reg #(.WIDTH(8)) u_step (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (slide_start || running),
+    .d       (slide_start ? 8'd0 : step + 8'd1),
+    .q       (step)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst) begin
