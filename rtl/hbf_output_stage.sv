@@ -92,21 +92,16 @@ module hbf_output_stage #(
 
   assign finish = active && group == 4'(LAST_GROUP) && phase == 3'd0;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      active <= 1'b0;
-      group  <= '0;
-      phase  <= '0;
-    end else if (start) begin
-      active <= 1'b1;
-      group  <= '0;
-      phase  <= '0;
-    end else if (active) begin
-      active <= !finish;
-      phase  <= phase == 3'd5 ? 3'd0 : phase + 3'd1;
-      group  <= phase == 3'd5 ? group + 4'd1 : group;
-    end
-  end
+  // The group adds the phase wrap as a carry, so it loads in every active cycle
+  // with the other two.
+  hbf_en_reg #(.WIDTH(8)) u_step (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || start || active),
+    .d       (rst ? 8'd0 : start ? {1'b1, 4'd0, 3'd0}
+              : {!finish, group + 4'(phase == 3'd5), phase == 3'd5 ? 3'd0 : phase + 3'd1}),
+    .q       ({active, group, phase})
+  );
 
   // Decode the schedule step
   //
