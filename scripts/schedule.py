@@ -56,6 +56,8 @@ FIELDS = [
     ("operand_b_select", 2),
     ("square", 1),
     ("scale", 1),
+    ("multiply_low", 1),
+    ("multiply_high", 1),
     ("term_select", 3),
     ("term_entry", 3),
     ("factor_select", 1),
@@ -476,8 +478,10 @@ class Scheduler:
     def plan_multiply(self, op, m, extend):
         base = Plan()
         base.units += [("mul low", m), ("add real", m + PRODUCT), ("accumulate", m + ACCUMULATE)]
+        base.controls.append((m + OPERAND_LOAD, "multiply_low", 1))
         if op.kind == "mac":
             base.units += [("mul high", m), ("add imag", m + PRODUCT)]
+            base.controls.append((m + OPERAND_LOAD, "multiply_high", 1))
             base.controls.append((m + PRODUCT, "product_real_subtract", int(op.mode == "cmul")))
             base.controls.append((m + PRODUCT, "product_imag_subtract", int(op.mode == "cmulc")))
         else:
@@ -562,6 +566,7 @@ class Scheduler:
         base = Plan()
         base.units += [("mul high", m)]
         base.controls.append((m + OPERAND_LOAD, "scale", 1))
+        base.controls.append((m + OPERAND_LOAD, "multiply_high", 1))
         base.write = (m + PRODUCT, op.address)
         base.controls.append((m + PRODUCT, "write_enable", 1))
         base.controls.append((m + PRODUCT, "write_address", op.address))
@@ -876,7 +881,13 @@ def reference(ex):
 
 
 def simulate(table):
-    """Run the control words through a model of the lane, cycle by cycle, on symbols."""
+    """Run the control words through a model of the lane, cycle by cycle, on symbols.
+
+    A pipeline register behind a clock gate is loaded only in the cycles in which its stage
+    valid bit is set, and is unknown in every other cycle, so that a read of a held value
+    shows up as an unknown in the comparison.
+    """
+    assert MUL_LATENCY == 2 and ADD_LATENCY == 2, "the model has two stages a unit"
     ex = Expressions()
     x = ex.unknown
     memory = [(x, x)] * 64
@@ -898,6 +909,8 @@ def simulate(table):
     accumulated = [[x, x] for _ in range(ADD_LATENCY)]
     lead = (x, x)
     entries = [(x, x)] * ENTRIES
+    stage_valid = dict.fromkeys(("low_x", "high_x", "low_s1", "high_s1", "low_y", "high_y",
+                                 "real_s1", "imag_s1", "real_y", "imag_y", "acc_s1"), 0)
     root_pipe = [None] * RSQRT_LATENCY
     factors = [x] * SIZE
     reciprocal = x
@@ -1004,14 +1017,26 @@ def simulate(table):
         port_b = [read_b] + port_b[:-1]
         port_a = port_a[:READ_LATENCY]
         port_b = port_b[:READ_LATENCY]
-        operand = new_operand
-        products = [new_products] + products[:-1]
-        products = products[:MUL_LATENCY]
-        sums = [new_sums] + sums[:-1]
-        sums = sums[:ADD_LATENCY]
-        accumulated = [new_accumulated] + accumulated[:-1]
-        accumulated = accumulated[:ADD_LATENCY]
-        lead = new_lead
+        valid = stage_valid
+        low = word["multiply_low"]
+        high = word["multiply_high"]
+        operand = {name: value if (low if name[1] in "01" else high) else x
+                   for name, value in new_operand.items()}
+        products = [[value if valid["low_x" if unit < 2 else "high_x"] else x
+                     for unit, value in enumerate(new_products)],
+                    [value if valid["low_s1" if unit < 2 else "high_s1"] else x
+                     for unit, value in enumerate(products[0])]]
+        sums = [[new_sums[0] if valid["low_y"] else x, new_sums[1] if valid["high_y"] else x],
+                [sums[0][0] if valid["real_s1"] else x, sums[0][1] if valid["imag_s1"] else x]]
+        accumulated = [[value if valid["real_y"] else x for value in new_accumulated],
+                       [value if valid["acc_s1"] else x for value in accumulated[0]]]
+        lead = new_lead if valid["real_s1"] else (x, x)
+        stage_valid = {"low_x": low, "high_x": high,
+                       "low_s1": valid["low_x"], "high_s1": valid["high_x"],
+                       "low_y": valid["low_s1"], "high_y": valid["high_s1"],
+                       "real_s1": valid["low_y"], "imag_s1": valid["high_y"],
+                       "real_y": valid["real_s1"], "imag_y": valid["imag_s1"],
+                       "acc_s1": valid["real_y"]}
         root_pipe = [new_root] + root_pipe[:-1]
 
     # compare with the spec's expressions
