@@ -90,14 +90,20 @@ module hbf_convert (
 
   hbf_fp_from_int #(.WIDTH(48)) u_convert_re (
     .clk,
-    .a (trace_ready ? trace : update_re),
-    .y (convert_re)
+    .scan_en,
+    .valid   (update_valid || trace_ready),
+    .a       (trace_ready ? trace : update_re),
+    .y_valid (),
+    .y       (convert_re)
   );
 
   hbf_fp_from_int #(.WIDTH(48)) u_convert_im (
     .clk,
-    .a (update_im),
-    .y (convert_im)
+    .scan_en,
+    .valid   (update_valid),
+    .a       (update_im),
+    .y_valid (),
+    .y       (convert_im)
   );
 
   always_ff @(posedge clk) begin
@@ -156,9 +162,12 @@ module hbf_convert (
 
   hbf_fp_mul u_multiply (
     .clk,
-    .a (loading_stage[3] ? product : window_eps),
-    .b (loading_stage[3] ? EIGHTH : convert_re),
-    .y (product)
+    .scan_en,
+    .valid   (loading_stage[1] || loading_stage[3]),
+    .a       (loading_stage[3] ? product : window_eps),
+    .b       (loading_stage[3] ? EIGHTH : convert_re),
+    .y_valid (),
+    .y       (product)
   );
 
   hbf_en_reg #(.WIDTH(32)) u_delta (
@@ -194,9 +203,12 @@ module hbf_convert (
 
   hbf_fp_add u_add (
     .clk,
+    .scan_en,
+    .valid    (pivot_run),
     .a        (diagonal[pivot_index]),
     .b        (delta),
     .subtract (1'b0),
+    .y_valid  (),
     .y        (loaded)
   );
 
@@ -219,7 +231,16 @@ module hbf_convert (
       cp_valid <= pivot_stage[1] && window_complete;
   end
 
-  always_ff @(posedge clk) begin
+  logic pivot_clk;
+
+  hbf_clock_gate u_pivot_gate (
+    .clk         (clk),
+    .enable      (pivot_stage[1]),
+    .test_enable (scan_en),
+    .gclk        (pivot_clk)
+  );
+
+  always_ff @(posedge pivot_clk) begin
     cp_index <= pivot_stage_index[1];
     cp_data  <= loaded;
   end
@@ -232,14 +253,20 @@ module hbf_convert (
 
   hbf_fp_from_int #(.WIDTH(21)) u_pair_re (
     .clk,
-    .a (pair_re),
-    .y (pair_fp_re)
+    .scan_en,
+    .valid   (pair_valid),
+    .a       (pair_re),
+    .y_valid (),
+    .y       (pair_fp_re)
   );
 
   hbf_fp_from_int #(.WIDTH(21)) u_pair_im (
     .clk,
-    .a (pair_im),
-    .y (pair_fp_im)
+    .scan_en,
+    .valid   (pair_valid),
+    .a       (pair_im),
+    .y_valid (),
+    .y       (pair_fp_im)
   );
 
   always_ff @(posedge clk) begin
@@ -268,7 +295,17 @@ module hbf_convert (
       cw_valid <= (entry_write || pair_write) && window_complete;
   end
 
-  always_ff @(posedge clk) begin
+  // Diagonal entries open the gate too, and their words are never sent.
+  logic write_clk;
+
+  hbf_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (converted_valid || pair_stage[1]),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (pair_write) begin
       cw_addr <= 6'd36 + 6'(pair_stage_index[1]);
       cw_data <= {pair_fp_im, pair_fp_re};

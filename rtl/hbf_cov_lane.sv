@@ -148,7 +148,17 @@ module hbf_cov_lane #(
       out_valid <= output_stage_valid && output_control.emit;
   end
 
-  always_ff @(posedge clk) begin
+  // clock the output registers only for an emitted entry
+  logic emit_clk;
+
+  hbf_clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (output_stage_valid && output_control.emit),
+    .test_enable (scan_en),
+    .gclk        (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
     out_entry <= output_control.entry;
     out_re    <= acc_re + merge_re;
     out_im    <= acc_im + merge_im;

@@ -187,11 +187,23 @@ module hbf_cov_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     hold_index <= accumulate_index;
-    sum_index  <= hold_index;
-    sum_re     <= sum_acc_re;
-    sum_im     <= sum_acc_im;
+
+  // clock the sum outputs only for a finished sum
+  logic sum_clk;
+
+  hbf_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (hold_valid),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_index <= hold_index;
+    sum_re    <= sum_acc_re;
+    sum_im    <= sum_acc_im;
   end
 
 endmodule

@@ -2,11 +2,38 @@
 
 module hbf_fp_add (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        valid,
   input  logic [31:0] a,
   input  logic [31:0] b,
   input  logic        subtract,
+  output logic        y_valid,
   output logic [31:0] y
 );
+
+  // Clock each stage only when it takes valid data
+  logic s1_valid;
+  logic s1_clk;
+  logic y_clk;
+
+  always_ff @(posedge clk) begin
+    s1_valid <= valid;
+    y_valid  <= s1_valid;
+  end
+
+  hbf_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (scan_en),
+    .gclk        (s1_clk)
+  );
+
+  hbf_clock_gate u_y_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gclk        (y_clk)
+  );
 
   // Classify operands
 
@@ -94,7 +121,7 @@ module hbf_fp_add (
   logic        s1_zero;
   logic        s1_zero_sign;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s1_clk) begin
     s1_effective_subtract <= sign_a ^ sign_b;
     s1_near               <= shift_clamped <= 5'd1;
     s1_sign               <= large_sign;
@@ -195,7 +222,7 @@ module hbf_fp_add (
     .y        (result)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge y_clk) begin
     y <= result;
   end
 

@@ -4,11 +4,38 @@ module hbf_fp_from_int #(
   parameter int WIDTH = 48
 ) (
   input  logic             clk,
+  input  logic             scan_en,
+  input  logic             valid,
   input  logic [WIDTH-1:0] a,
+  output logic             y_valid,
   output logic [31:0]      y
 );
 
   localparam int COUNT_BITS = $clog2(WIDTH);
+
+  // Clock each stage only when it takes valid data
+  logic s1_valid;
+  logic s1_clk;
+  logic y_clk;
+
+  always_ff @(posedge clk) begin
+    s1_valid <= valid;
+    y_valid  <= s1_valid;
+  end
+
+  hbf_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (scan_en),
+    .gclk        (s1_clk)
+  );
+
+  hbf_clock_gate u_y_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gclk        (y_clk)
+  );
 
   // Take magnitude and count leading zeros
 
@@ -32,7 +59,7 @@ module hbf_fp_from_int #(
   logic [WIDTH-1:0]      s1_magnitude;
   logic [COUNT_BITS-1:0] s1_leading_zeros;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s1_clk) begin
     s1_sign          <= negative;
     s1_zero          <= a == '0;
     s1_magnitude     <= magnitude;
@@ -76,7 +103,7 @@ module hbf_fp_from_int #(
     .y        (result)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge y_clk) begin
     y <= result;
   end
 

@@ -2,10 +2,37 @@
 
 module hbf_fp_mul (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        valid,
   input  logic [31:0] a,
   input  logic [31:0] b,
+  output logic        y_valid,
   output logic [31:0] y
 );
+
+  // Clock each stage only when it takes valid data
+  logic s1_valid;
+  logic s1_clk;
+  logic y_clk;
+
+  always_ff @(posedge clk) begin
+    s1_valid <= valid;
+    y_valid  <= s1_valid;
+  end
+
+  hbf_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (scan_en),
+    .gclk        (s1_clk)
+  );
+
+  hbf_clock_gate u_y_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gclk        (y_clk)
+  );
 
   // Classify operands and form half products
 
@@ -39,7 +66,7 @@ module hbf_fp_mul (
   logic       [35:0] s1_product_low;
   logic       [35:0] s1_product_high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s1_clk) begin
     s1_sign         <= a[31] ^ b[31];
     s1_nan          <= nan_a || nan_b || (special_a && zero_b) || (zero_a && special_b);
     s1_inf          <= special_a || special_b;
@@ -101,7 +128,7 @@ module hbf_fp_mul (
     .y        (result)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge y_clk) begin
     y <= result;
   end
 

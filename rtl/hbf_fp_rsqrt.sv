@@ -2,6 +2,7 @@
 
 module hbf_fp_rsqrt (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        recip,
   input  logic [31:0] x,
@@ -10,6 +11,28 @@ module hbf_fp_rsqrt (
 );
 
   localparam int LATENCY = 10;
+
+  // Clock each stage only in the cycle in which it takes valid data. Stage k loads
+  // when load[k-1] is set, and the last stage is the output register.
+  logic [LATENCY-1:1] stage_valid;
+  logic [LATENCY-1:0] load;
+  logic [LATENCY:1]   stage_clk;
+
+  assign load = {stage_valid, start};
+
+  always_ff @(posedge clk) begin
+    stage_valid <= load[LATENCY-2:0];
+    done        <= stage_valid[LATENCY-1];
+  end
+
+  for (genvar k = 1; k <= LATENCY; k++) begin : g_stage_gate
+    hbf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[k-1]),
+      .test_enable (scan_en),
+      .gclk        (stage_clk[k])
+    );
+  end
 
   // Classify and look up the segment
 
@@ -47,7 +70,6 @@ module hbf_fp_rsqrt (
 
   // Carry flags down the pipe
   typedef struct packed {
-    logic              valid;
     logic              sign;
     logic              nan;
     logic              inf;
@@ -58,7 +80,6 @@ module hbf_fp_rsqrt (
   track_t track_in;
 
   always_comb begin
-    track_in.valid    = start;
     track_in.sign     = recip && sign;
     track_in.nan      = nan || (!recip && sign && !zero);
     track_in.inf      = zero;
@@ -66,15 +87,15 @@ module hbf_fp_rsqrt (
     track_in.exponent = exponent;
   end
 
-  track_t      track [1:LATENCY-1];
+  track_t      s1_track;
   logic        s1_recip;
   logic        s1_odd;
   logic [22:0] s1_fraction;
   logic [17:0] s1_c0;
   logic [10:0] s1_c1;
 
-  always_ff @(posedge clk) begin
-    track[1]    <= track_in;
+  always_ff @(posedge stage_clk[1]) begin
+    s1_track    <= track_in;
     s1_recip    <= recip;
     s1_odd      <= odd;
     s1_fraction <= x[22:0];
@@ -89,12 +110,13 @@ module hbf_fp_rsqrt (
 
   assign seed_scaled = {s1_c0, 10'd0} + 28'd1023 - s1_c1 * s1_fraction[16:7];
 
+  track_t      s2_track;
   logic        s2_recip;
   logic [24:0] s2_operand;
   logic [17:0] s2_seed;
 
-  always_ff @(posedge clk) begin
-    track[2]   <= track[1];
+  always_ff @(posedge stage_clk[2]) begin
+    s2_track   <= s1_track;
     s2_recip   <= s1_recip;
     s2_operand <= s1_odd ? {1'b1, s1_fraction, 1'b0} : {1'b0, 1'b1, s1_fraction};
     s2_seed    <= seed_scaled[27:10];
@@ -102,13 +124,14 @@ module hbf_fp_rsqrt (
 
   // Form u * y0 in two halves
 
+  track_t      s3_track;
   logic        s3_recip;
   logic [17:0] s3_seed;
   logic [33:0] s3_low;
   logic [33:0] s3_high;
 
-  always_ff @(posedge clk) begin
-    track[3] <= track[2];
+  always_ff @(posedge stage_clk[3]) begin
+    s3_track <= s2_track;
     s3_recip <= s2_recip;
     s3_seed  <= s2_seed;
     s3_low   <= s2_operand * s2_seed[8:0];
@@ -126,13 +149,14 @@ module hbf_fp_rsqrt (
   // so only the low bits of D are formed.
   assign recip_negated = 28'd1023 - s3_low[27:0] - {s3_high[18:0], 9'd0};
 
+  track_t      s4_track;
   logic        s4_recip;
   logic [17:0] s4_seed;
   logic [31:0] s4_g;
   logic [17:0] s4_recip_correction;
 
-  always_ff @(posedge clk) begin
-    track[4]            <= track[3];
+  always_ff @(posedge stage_clk[4]) begin
+    s4_track            <= s3_track;
     s4_recip            <= s3_recip;
     s4_seed             <= s3_seed;
     s4_g                <= first_product[41:10];
@@ -150,14 +174,15 @@ module hbf_fp_rsqrt (
   assign second_low  = s4_g * s4_seed[8:0];
   assign second_high = s4_g * s4_seed[17:9];
 
+  track_t      s5_track;
   logic        s5_recip;
   logic [17:0] s5_seed;
   logic [17:0] s5_recip_correction;
   logic [34:0] s5_low;
   logic [25:0] s5_high;
 
-  always_ff @(posedge clk) begin
-    track[5]            <= track[4];
+  always_ff @(posedge stage_clk[5]) begin
+    s5_track            <= s4_track;
     s5_recip            <= s4_recip;
     s5_seed             <= s4_seed;
     s5_recip_correction <= s4_recip_correction;
@@ -174,12 +199,13 @@ module hbf_fp_rsqrt (
   assign correction    = s5_recip ? s5_recip_correction
                                   : {rsqrt_negated[34], rsqrt_negated[34:18]};
 
+  track_t      s6_track;
   logic        s6_recip;
   logic [17:0] s6_seed;
   logic [17:0] s6_correction;
 
-  always_ff @(posedge clk) begin
-    track[6]      <= track[5];
+  always_ff @(posedge stage_clk[6]) begin
+    s6_track      <= s5_track;
     s6_recip      <= s5_recip;
     s6_seed       <= s5_seed;
     s6_correction <= correction;
@@ -187,13 +213,14 @@ module hbf_fp_rsqrt (
 
   // Form y0 * correction in two halves
 
+  track_t             s7_track;
   logic               s7_recip;
   logic        [17:0] s7_seed;
   logic        [26:0] s7_low;
   logic signed [27:0] s7_high;
 
-  always_ff @(posedge clk) begin
-    track[7] <= track[6];
+  always_ff @(posedge stage_clk[7]) begin
+    s7_track <= s6_track;
     s7_recip <= s6_recip;
     s7_seed  <= s6_seed;
     s7_low   <= s6_seed * s6_correction[8:0];
@@ -209,10 +236,11 @@ module hbf_fp_rsqrt (
                     + (49'(s7_high) <<< 9);
   assign quotient = s7_recip ? scaled[47:17] : {scaled[47:18], 1'b0};
 
+  track_t      s8_track;
   logic [30:0] s8_quotient;
 
-  always_ff @(posedge clk) begin
-    track[8]    <= track[7];
+  always_ff @(posedge stage_clk[8]) begin
+    s8_track    <= s7_track;
     s8_quotient <= quotient;
   end
 
@@ -224,12 +252,13 @@ module hbf_fp_rsqrt (
   assign rounded = s8_quotient + 31'd32;
   assign tie     = s8_quotient[5:0] == 6'b100000;
 
+  track_t            s9_track;
   logic signed [9:0] s9_exponent;
   logic       [22:0] s9_fraction;
 
-  always_ff @(posedge clk) begin
-    track[9]    <= track[8];
-    s9_exponent <= track[8].exponent + $signed({9'd0, rounded[30]});
+  always_ff @(posedge stage_clk[9]) begin
+    s9_track    <= s8_track;
+    s9_exponent <= s8_track.exponent + $signed({9'd0, rounded[30]});
     s9_fraction <= {rounded[28:7], rounded[6] && !tie};
   end
 
@@ -238,18 +267,16 @@ module hbf_fp_rsqrt (
   logic [31:0] result;
 
   hbf_fp_pack u_pack (
-    .sign     (track[9].sign),
+    .sign     (s9_track.sign),
     .exponent (s9_exponent),
     .fraction (s9_fraction),
-    .nan      (track[9].nan),
-    .inf      (track[9].inf),
-    .zero     (track[9].zero),
+    .nan      (s9_track.nan),
+    .inf      (s9_track.inf),
+    .zero     (s9_track.zero),
     .y        (result)
   );
 
-  always_ff @(posedge clk) begin
-    done <= track[9].valid;
-    y    <= result;
-  end
+  always_ff @(posedge stage_clk[10])
+    y <= result;
 
 endmodule

@@ -197,15 +197,28 @@ module hbf_output_stage #(
     endcase
   end
 
-  // Register the operands and compute
+  // Register the operands and compute, with every stage clocked only while the
+  // schedule runs
 
+  logic        operand_valid;
+  logic        operand_clk;
   logic [31:0] multiplier_a_q;
   logic [31:0] multiplier_b_q;
   logic [31:0] adder_a_q;
   logic [31:0] adder_b_q;
   logic        adder_subtract_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
+    operand_valid <= active;
+
+  hbf_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     multiplier_a_q   <= multiplier_a;
     multiplier_b_q   <= multiplier_b;
     adder_a_q        <= adder_a;
@@ -214,17 +227,23 @@ module hbf_output_stage #(
   end
 
   hbf_fp_mul u_multiplier (
-    .clk (clk),
-    .a   (multiplier_a_q),
-    .b   (multiplier_b_q),
-    .y   (multiplier_y)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .valid   (operand_valid),
+    .a       (multiplier_a_q),
+    .b       (multiplier_b_q),
+    .y_valid (),
+    .y       (multiplier_y)
   );
 
   hbf_fp_add u_adder (
     .clk      (clk),
+    .scan_en  (scan_en),
+    .valid    (operand_valid),
     .a        (adder_a_q),
     .b        (adder_b_q),
     .subtract (adder_subtract_q),
+    .y_valid  (),
     .y        (adder_y)
   );
 

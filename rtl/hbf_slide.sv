@@ -206,10 +206,33 @@ module hbf_slide #(
     pop_lane         <= read_lane;
     pop_re_select    <= read_re_select;
     pop_im_select    <= read_im_select;
+  end
+
+  // clock the add and update stages only for an entry
+  logic add_clk;
+  logic update_clk;
+
+  hbf_clock_gate u_add_gate (
+    .clk         (clk),
+    .enable      (pop_valid),
+    .test_enable (scan_en),
+    .gclk        (add_clk)
+  );
+
+  hbf_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (add_valid),
+    .test_enable (scan_en),
+    .gclk        (update_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
     add_entry        <= pop_entry;
     add_off_diagonal <= popped_off_diagonal;
-    update_index     <= add_entry;
   end
+
+  always_ff @(posedge update_clk)
+    update_index <= add_entry;
 
   // pop the entry's lane
   always_comb begin
@@ -251,7 +274,7 @@ module hbf_slide #(
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge add_clk) begin
     add_new_re <= popped_re;
     add_new_im <= popped_off_diagonal ? popped_im : '0;
     add_old_re <= old_term[pop_re_select];
@@ -272,7 +295,7 @@ module hbf_slide #(
   assign taken_re = frame_subtract ? 48'(signed'(add_old_re)) : 48'd0;
   assign taken_im = frame_subtract && add_off_diagonal ? 48'(signed'(add_old_im)) : 48'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     update_re <= kept_re + 48'(signed'(add_new_re)) - taken_re;
     update_im <= kept_im + 48'(signed'(add_new_im)) - taken_im;
   end
@@ -403,7 +426,18 @@ module hbf_slide #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the request registers only for a request. The enable decodes the step
+  // counter through the schedule, as ring_enable's own input does.
+  logic ring_clk;
+
+  hbf_clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (ring_request),
+    .test_enable (scan_en),
+    .gclk        (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
     ring_address    <= ring_base + 8'(row_ring_word);
     ring_write_data <= ring_next_data;
   end
@@ -480,7 +514,16 @@ module hbf_slide #(
       pair_valid <= running && row_pair_load && window_complete;
   end
 
-  always_ff @(posedge clk) begin
+  logic pair_clk;
+
+  hbf_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (running && row_pair_load && window_complete),
+    .test_enable (scan_en),
+    .gclk        (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     pair_index <= row_pair_index;
     case (row_pair_slot)
       2'd0:    {pair_im, pair_re} <= centre[41:0];

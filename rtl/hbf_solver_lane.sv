@@ -50,6 +50,8 @@ module hbf_solver_lane #(
   logic [1:0] operand_b_select;
   logic       square;
   logic       scale;
+  logic       multiply_low;
+  logic       multiply_high;
   logic [2:0] term_select;
   logic [2:0] term_entry;
   logic       factor_select;
@@ -92,6 +94,8 @@ module hbf_solver_lane #(
     .operand_b_select      (operand_b_select),
     .square                (square),
     .scale                 (scale),
+    .multiply_low          (multiply_low),
+    .multiply_high         (multiply_high),
     .term_select           (term_select),
     .term_entry            (term_entry),
     .factor_select         (factor_select),
@@ -266,12 +270,13 @@ module hbf_solver_lane #(
   assign root_input = root_reciprocal ? result[31:0] : (clamp ? MIN_NORMAL : root_argument);
 
   hbf_fp_rsqrt u_rsqrt (
-    .clk   (clk),
-    .start (root_start),
-    .recip (root_reciprocal),
-    .x     (root_input),
-    .done  (root_done),
-    .y     (root_output)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .start   (root_start),
+    .recip   (root_reciprocal),
+    .x       (root_input),
+    .done    (root_done),
+    .y       (root_output)
   );
 
   for (genvar j = 0; j < 8; j++) begin : g_factor
@@ -306,6 +311,8 @@ module hbf_solver_lane #(
     .operand_b_select      (operand_b_select),
     .square                (square),
     .scale                 (scale),
+    .multiply_low          (multiply_low),
+    .multiply_high         (multiply_high),
     .term_select           (term_select),
     .term_entry            (term_entry),
     .factor_select         (factor_select),

@@ -18,6 +18,8 @@ module hbf_solver_mac #(
   input  logic [1:0]  operand_b_select,
   input  logic        square,
   input  logic        scale,
+  input  logic        multiply_low,
+  input  logic        multiply_high,
   input  logic [2:0]  term_select,
   input  logic [2:0]  term_entry,
   input  logic        factor_select,
@@ -97,6 +99,47 @@ module hbf_solver_mac #(
 
   assign factor_value = factor_select ? root_output : factor;
 
+  // Stage valid bits
+  //   multiply_low and multiply_high come with the operand selects, a cycle before the
+  //   multipliers. The first-term register loads with the real product adder's first stage.
+
+  logic operand_low_valid;
+  logic operand_high_valid;
+  logic lead_load;
+  logic product_low_valid;
+  logic product_high_valid;
+  logic sum_real_valid;
+  logic low_clk;
+  logic high_clk;
+  logic lead_clk;
+
+  always_ff @(posedge clk) begin
+    operand_low_valid  <= multiply_low;
+    operand_high_valid <= multiply_high;
+    lead_load          <= product_low_valid;
+  end
+
+  hbf_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (multiply_low),
+    .test_enable (scan_en),
+    .gclk        (low_clk)
+  );
+
+  hbf_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (multiply_high),
+    .test_enable (scan_en),
+    .gclk        (high_clk)
+  );
+
+  hbf_clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (lead_load),
+    .test_enable (scan_en),
+    .gclk        (lead_clk)
+  );
+
   // Operand registers
   //   mac:    x0 = ar*br, x1 = ai*bi, x2 = ai*br, x3 = ar*bi
   //   square: x0 = ar*ar, x1 = ai*ai
@@ -111,11 +154,14 @@ module hbf_solver_mac #(
   logic [31:0] x3a;
   logic [31:0] x3b;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge low_clk) begin
     x0a <= operand_a[31:0];
     x0b <= square ? operand_a[31:0] : operand_b[31:0];
     x1a <= operand_a[63:32];
     x1b <= square ? operand_a[63:32] : operand_b[63:32];
+  end
+
+  always_ff @(posedge high_clk) begin
     x2a <= scale ? term[31:0] : operand_a[63:32];
     x2b <= scale ? factor_value : operand_b[31:0];
     x3a <= scale ? term[63:32] : operand_a[31:0];
@@ -142,10 +188,45 @@ module hbf_solver_mac #(
   assign m3a = bypass_term ? accumulated[1] : x3a;
   assign m3b = bypass_factor ? root_output : x3b;
 
-  hbf_fp_mul u_mul0 (.clk(clk), .a(m0a), .b(m0b), .y(product[0]));
-  hbf_fp_mul u_mul1 (.clk(clk), .a(m1a), .b(m1b), .y(product[1]));
-  hbf_fp_mul u_mul2 (.clk(clk), .a(m2a), .b(m2b), .y(product[2]));
-  hbf_fp_mul u_mul3 (.clk(clk), .a(m3a), .b(m3b), .y(product[3]));
+  hbf_fp_mul u_mul0 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .valid   (operand_low_valid),
+    .a       (m0a),
+    .b       (m0b),
+    .y_valid (product_low_valid),
+    .y       (product[0])
+  );
+
+  hbf_fp_mul u_mul1 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .valid   (operand_low_valid),
+    .a       (m1a),
+    .b       (m1b),
+    .y_valid (),
+    .y       (product[1])
+  );
+
+  hbf_fp_mul u_mul2 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .valid   (operand_high_valid),
+    .a       (m2a),
+    .b       (m2b),
+    .y_valid (product_high_valid),
+    .y       (product[2])
+  );
+
+  hbf_fp_mul u_mul3 (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .valid   (operand_high_valid),
+    .a       (m3a),
+    .b       (m3b),
+    .y_valid (),
+    .y       (product[3])
+  );
 
   // Product sums
   // The imaginary part of cmul is formed as ai*br + ar*bi, the reverse of the
@@ -153,17 +234,23 @@ module hbf_solver_mac #(
 
   hbf_fp_add u_add_real (
     .clk      (clk),
+    .scan_en  (scan_en),
+    .valid    (product_low_valid),
     .a        (product[0]),
     .b        (product[1]),
     .subtract (product_real_subtract),
+    .y_valid  (sum_real_valid),
     .y        (product_sum[0])
   );
 
   hbf_fp_add u_add_imag (
     .clk      (clk),
+    .scan_en  (scan_en),
+    .valid    (product_high_valid),
     .a        (product[2]),
     .b        (product[3]),
     .subtract (product_imag_subtract),
+    .y_valid  (),
     .y        (product_sum[1])
   );
 
@@ -184,7 +271,7 @@ module hbf_solver_mac #(
     endcase
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge lead_clk)
     lead <= lead_next;
 
   // Accumulating adders
@@ -195,19 +282,26 @@ module hbf_solver_mac #(
   assign total_real = chain ? accumulated[0] : lead[31:0];
   assign total_imag = chain ? accumulated[1] : lead[63:32];
 
+  // A square leaves the imaginary sum stale, and its imaginary result is never read.
   hbf_fp_add u_accumulate_real (
     .clk      (clk),
+    .scan_en  (scan_en),
+    .valid    (sum_real_valid),
     .a        (total_real),
     .b        (product_sum[0]),
     .subtract (accumulate_subtract),
+    .y_valid  (),
     .y        (accumulated[0])
   );
 
   hbf_fp_add u_accumulate_imag (
     .clk      (clk),
+    .scan_en  (scan_en),
+    .valid    (sum_real_valid),
     .a        (total_imag),
     .b        (product_sum[1]),
     .subtract (accumulate_subtract),
+    .y_valid  (),
     .y        (accumulated[1])
   );
 

@@ -5,10 +5,9 @@ FP_PYTHON ?= python3
 FP_VERILATOR ?= verilator --binary --timing -j 2
 FP_CELL_MODELS ?= tests/unit/front/ICGx1_ASAP7_75t_L.sv
 
-FP_CORE := rtl/hbf_fp_pack.sv
+FP_CORE := rtl/hbf_fp_pack.sv rtl/hbf_clock_gate.sv $(FP_CELL_MODELS)
 FP_OUTPUT_SOURCES := rtl/hbf_pkg.sv $(FP_CORE) rtl/hbf_fp_mul.sv rtl/hbf_fp_add.sv \
-                     rtl/hbf_clock_gate.sv rtl/hbf_en_reg.sv $(FP_CELL_MODELS) \
-                     rtl/hbf_output_stage.sv tests/unit/fp/output_stage_tb.sv
+                     rtl/hbf_en_reg.sv rtl/hbf_output_stage.sv tests/unit/fp/output_stage_tb.sv
 
 # Build a bench, run it from the project root and pass only on a clean summary line
 # $(1) bench, $(2) sources, $(3) run options

@@ -9,13 +9,18 @@ module fp_add_tb;
   logic [31:0] a = '0;
   logic [31:0] b = '0;
   logic        subtract = 1'b0;
+  logic        valid = 1'b0;
+  logic        y_valid;
   logic [31:0] y;
 
   hbf_fp_add dut (
     .clk      (clk),
+    .scan_en  (1'b0),
+    .valid    (valid),
     .a        (a),
     .b        (b),
     .subtract (subtract),
+    .y_valid  (y_valid),
     .y        (y)
   );
 
@@ -79,8 +84,14 @@ module fp_add_tb;
     // Apply one vector a cycle and check each result LATENCY cycles later
     for (int cycle = 0; cycle < vectors.size() + LATENCY; cycle++) begin
       @(negedge clk);
-      if (cycle >= LATENCY)
+      if (cycle >= LATENCY) begin
         check(cycle - LATENCY);
+        if (!y_valid) begin
+          $display("fadd: y_valid low for vector %0d", cycle - LATENCY);
+          failed++;
+        end
+      end
+      valid = cycle < vectors.size();
       if (cycle < vectors.size()) begin
         subtract = vectors[cycle][96];
         a        = vectors[cycle][95:64];

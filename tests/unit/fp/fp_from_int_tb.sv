@@ -10,24 +10,35 @@ module fp_from_int_tb;
   logic [31:0] y_wide;
   logic [31:0] y_entry;
   logic [31:0] y_sum;
+  logic        valid = 1'b0;
+  logic [2:0]  y_valid;
 
   // Run the widths of a windowed sum, a spatial entry and a subarray sum side by side.
   hbf_fp_from_int #(.WIDTH(48)) dut_wide (
-    .clk (clk),
-    .a   (a),
-    .y   (y_wide)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .valid   (valid),
+    .a       (a),
+    .y_valid (y_valid[0]),
+    .y       (y_wide)
   );
 
   hbf_fp_from_int #(.WIDTH(37)) dut_entry (
-    .clk (clk),
-    .a   (a[36:0]),
-    .y   (y_entry)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .valid   (valid),
+    .a       (a[36:0]),
+    .y_valid (y_valid[1]),
+    .y       (y_entry)
   );
 
   hbf_fp_from_int #(.WIDTH(21)) dut_sum (
-    .clk (clk),
-    .a   (a[20:0]),
-    .y   (y_sum)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .valid   (valid),
+    .a       (a[20:0]),
+    .y_valid (y_valid[2]),
+    .y       (y_sum)
   );
 
   // Stop the clock at the end so that the simulation runs out of events
@@ -109,8 +120,14 @@ module fp_from_int_tb;
     // Apply one vector a cycle and check each result LATENCY cycles later
     for (int cycle = 0; cycle < vectors.size() + LATENCY; cycle++) begin
       @(negedge clk);
-      if (cycle >= LATENCY)
+      if (cycle >= LATENCY) begin
         check(cycle - LATENCY);
+        if (y_valid != 3'b111) begin
+          $display("from_int: y_valid %b for vector %0d", y_valid, cycle - LATENCY);
+          failed++;
+        end
+      end
+      valid = cycle < vectors.size();
       if (cycle < vectors.size())
         a = vectors[cycle][79:32];
     end

@@ -8,13 +8,18 @@ module fp_mul_tb;
   logic        clk = 1'b0;
   logic [31:0] a = '0;
   logic [31:0] b = '0;
+  logic        valid = 1'b0;
+  logic        y_valid;
   logic [31:0] y;
 
   hbf_fp_mul dut (
-    .clk (clk),
-    .a   (a),
-    .b   (b),
-    .y   (y)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .valid   (valid),
+    .a       (a),
+    .b       (b),
+    .y_valid (y_valid),
+    .y       (y)
   );
 
   // Stop the clock at the end so that the simulation runs out of events
@@ -75,8 +80,14 @@ module fp_mul_tb;
     // Apply one vector a cycle and check each result LATENCY cycles later
     for (int cycle = 0; cycle < vectors.size() + LATENCY; cycle++) begin
       @(negedge clk);
-      if (cycle >= LATENCY)
+      if (cycle >= LATENCY) begin
         check(cycle - LATENCY);
+        if (!y_valid) begin
+          $display("fmul: y_valid low for vector %0d", cycle - LATENCY);
+          failed++;
+        end
+      end
+      valid = cycle < vectors.size();
       if (cycle < vectors.size()) begin
         a = vectors[cycle][95:64];
         b = vectors[cycle][63:32];

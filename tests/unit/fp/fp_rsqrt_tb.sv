@@ -14,12 +14,13 @@ module fp_rsqrt_tb;
   logic [31:0] y;
 
   hbf_fp_rsqrt dut (
-    .clk   (clk),
-    .start (start),
-    .recip (recip),
-    .x     (x),
-    .done  (done),
-    .y     (y)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .start   (start),
+    .recip   (recip),
+    .x       (x),
+    .done    (done),
+    .y       (y)
   );
 
   // Stop the clock at the end so that the simulation runs out of events
