@@ -555,6 +555,95 @@ almost all of it, so the enables are kept as they are. Leaving a factor-store
 port idle for a repeated address would also keep its macro clock off, about
 0.48 mW on the memories' Liberty, and is not done either.
 
+Pipeline gating
+~~~~~~~~~~~~~~~
+
+The pipeline stages of the solver, the converter, the output stage and the
+sliding sum load only when they take valid data, through a clock gate with
+its test enable on ``scan_en``. Each FP unit (``hbf_fp_mul``,
+``hbf_fp_add``, ``hbf_fp_from_int``) has a ``valid`` input that opens the
+gate of its first stage, carries it to the gate of its result register and
+gives it out as ``y_valid`` for the next unit. The reciprocal square root
+unit gates each of its ten stages on its own valid pipe. The solver's
+multiply-accumulate unit has no valid bits of its own, so the program
+carries two: ``multiply_low`` and ``multiply_high`` are set in the cycle
+that loads the operands of the multipliers 0 and 1, or 2 and 3. The product
+adders and the accumulating adders follow through ``y_valid``, and the
+first-term register loads with the real product adder's first stage.
+
+A gated stage holds its last value where it used to load data that nothing
+reads. That leaves the function unchanged only if no stage is read in a
+cycle in which it would now differ, which is checked in three ways. Every
+gated register is read only under the valid bit that loaded it, or by a
+stage that is itself gated on the next bit of the same pipe. The
+scheduling script runs the solver program on symbols with every
+multiply-accumulate stage unknown except in the cycle after it loads, and
+fails when a result depends on an unknown (as it does when the scale
+operations do not set ``multiply_high``). The testbench compares every
+output with the model at each ``LANES``. The covariance accumulators and
+every other feedback register are left as they were.
+
+Every enable comes from a register, through at most an AND or an OR of two
+register outputs, except two in the sliding sum. The gates of its ring
+request registers and its centre-pair registers are enabled by the same
+decode of the step counter through the schedule that feeds ``ring_enable``
+and ``pair_valid``, about six levels of logic.
+
+The share of cycles in which each group takes valid data was measured on
+the workload at ``LANES = 2`` (``make stage-duty``, which counts each
+gate's open cycles and the load cycles of the groups left ungated, and
+takes the register counts from synthesis's register record). A register's
+clock pin costs 0.89 fJ a cycle at TT (the scan flop ``SDFHx1`` holding its
+data, 0.65 fJ inside and 0.49 fF at 0.7 V, for a 40 ps clock slew), which is
+1.0 uW at 1.12 GHz. ``ICGx1`` costs 1.35 fJ a cycle when closed and
+2.39 fJ when open, which is 1.5 uW and 2.7 uW. A group is gated when the
+registers' idle cycles save more than the gate costs.
+
+===========================================  =========  ==========  =====  ==========
+group                                        registers  share used  gated  saving, mW
+===========================================  =========  ==========  =====  ==========
+reciprocal square root stages                1,294      0.034       yes    1.22
+multiply-accumulate, multipliers 0 and 1     728        0.557       yes    0.30
+multiply-accumulate, multipliers 2 and 3     728        0.587       yes    0.28
+multiply-accumulate, product adders          408        0.572       yes    0.16
+multiply-accumulate, accumulating adders     536        0.557       yes    0.22
+converter                                    619        0.145       yes    0.50
+output stage operands and FP units           349        0.459       yes    0.18
+sliding sum, add, update, ring and pair      438        0.285       yes    0.31
+covariance outputs and subarray sums         193        0.120       yes    0.16
+covariance lanes, products to accumulators   554        0.979       no     0.00
+register file read ports                     128        0.979       no     0.00
+covariance issue and subarray accumulators   79         0.979       no     0.00
+sliding sum entry pipeline, converter        59         0.07-0.55   no     0.02
+indices
+===========================================  =========  ==========  =====  ==========
+
+The covariance lanes and the read ports take valid data in every cycle of a
+frame, and frames follow each other on the workload, so a gate there would
+cost more than it saves. The small groups left at the bottom are not worth
+a gate each.
+
+The 84 new gates hold 5,293 registers, which take valid data in 34% of the
+cycles, and save 3.32 mW of register clock power. The valid bits and the
+program's two new bits add 61 registers clocked every cycle, 0.06 mW, so
+the net saving is about 3.3 mW. In synthesis's register record the registers that load every
+cycle without a gate fall from 6,242 to 1,004.
+
+============================================  ===============  ===============
+on the workload at TT                         before           estimate after
+============================================  ===============  ===============
+register power                                15.41 mW (r21)   12.2 mW
+block                                         85.8 mW (r29)    82.5 mW
+============================================  ===============  ===============
+
+The estimate counts the clock pins alone. A stage that no longer loads
+also stops its outputs and the logic behind them from toggling, and the
+clock buffers behind a closed gate stop too, which the estimate leaves out.
+The new gates add branches to the clock tree, which it leaves out as well.
+A project goal of at most 85 mW on the workload at TT is proposed, which
+keeps 2.5 mW above the estimate for both and stays below the 100 mW of the
+limits.
+
 Physical plan
 -------------
 

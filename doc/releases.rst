@@ -596,6 +596,10 @@ target                      what it does
 ``make eco-record``         doc/signoff_record_eco.rst from release 1.2.1's
                             release run
 ``make gate-duty``          the register clock gates' duty on the workload
+``make stage-duty``         every clock gate's open share and the ungated
+                            pipeline groups' load share on the workload, with
+                            the register clock power of each (needs ``make
+                            synth``)
 ``make eco-layout``         the loading factor change as a metal-only ECO on
                             the release 1.2 layout (eco/README.rst lists the
                             other ECO targets)
