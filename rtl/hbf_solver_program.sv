@@ -53,7 +53,7 @@ module hbf_solver_program (
 
   // program counter, one cycle ahead of the word
   // A start comes only while the program is idle, at pointer 0.
-  hbf_en_reg #(.WIDTH(80)) u_counter (
+  hbf_en_reg #(.WIDTH(82)) u_counter (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (rst || start || running),
