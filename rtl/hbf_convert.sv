@@ -61,12 +61,13 @@ module hbf_convert (
 
   assign update_diagonal = update_valid && update_index < 6'd8;
 
-  always_ff @(posedge clk) begin
-    if (rst || window_start)
-      diagonal_count <= 3'd0;
-    else if (update_diagonal)
-      diagonal_count <= diagonal_count + 3'd1;
-  end
+  hbf_en_reg #(.WIDTH(3)) u_diagonal_count (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || window_start || update_diagonal),
+    .d       (rst || window_start ? 3'd0 : diagonal_count + 3'd1),
+    .q       (diagonal_count)
+  );
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -327,15 +328,27 @@ module hbf_convert (
   logic [3:0] pivot_count;
   logic       done;
 
+  hbf_en_reg #(.WIDTH(6)) u_word_count (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || window_start || cw_valid),
+    .d       (rst || window_start ? 6'd0 : word_count + 6'd1),
+    .q       (word_count)
+  );
+
+  hbf_en_reg #(.WIDTH(4)) u_pivot_count (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || window_start || cp_valid),
+    .d       (rst || window_start ? 4'd0 : pivot_count + 4'd1),
+    .q       (pivot_count)
+  );
+
   always_ff @(posedge clk) begin
     if (rst || window_start) begin
-      word_count  <= '0;
-      pivot_count <= '0;
       done        <= 1'b0;
       cd_valid    <= 1'b0;
     end else begin
-      word_count  <= word_count + 6'(cw_valid);
-      pivot_count <= pivot_count + 4'(cp_valid);
       cd_valid    <= !done && word_count + 6'(cw_valid) == 6'd36
                      && pivot_count + 4'(cp_valid) == 4'd8;
       if (word_count + 6'(cw_valid) == 6'd36 && pivot_count + 4'(cp_valid) == 4'd8)

@@ -87,17 +87,14 @@ module hbf_frame_seq #(
   );
 
   // advance the window counters
-  always_ff @(posedge clk)
-    if (rst) begin
-      window_lane   <= '0;
-      window_buffer <= 1'b0;
-    end else if (frame_start) begin
-      if (complete) begin
-        window_lane <= window_lane == LAST_LANE ? 2'd0 : window_lane + 2'd1;
-        if (window_lane == LAST_LANE)
-          window_buffer <= !window_buffer;
-      end
-    end
+  hbf_en_reg #(.WIDTH(3)) u_window (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || (frame_start && complete)),
+    .d       (rst ? 3'd0
+              : window_lane == LAST_LANE ? {2'd0, !window_buffer} : {window_lane + 2'd1, window_buffer}),
+    .q       ({window_lane, window_buffer})
+  );
 
   // assemble the frame control word
   always_comb begin

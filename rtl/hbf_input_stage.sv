@@ -166,11 +166,13 @@ module hbf_input_stage (
   assign rf_row   = write_row;
   assign rf_data  = beat_data;
 
-  always_ff @(posedge clk)
-    if (rst)
-      write_row <= '0;
-    else if (rf_write)
-      write_row <= write_row + 3'd1;
+  hbf_en_reg #(.WIDTH(3)) u_write_row (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || rf_write),
+    .d       (rst ? 3'd0 : write_row + 3'd1),
+    .q       (write_row)
+  );
 
   // sanitize configuration fields
   // A damaged eps (sign bit set, infinite or NaN) takes the reset loading factor,
