@@ -87,23 +87,27 @@ proc size_tree_buffers {stage} {
     $stage $swaps $rounds $changed]
 }
 
-# Give the nets of the tree that the clock port reaches through buffers alone, so that no clock
-# gate lies ahead of them.
+# Give the nets of the tree that the clock port reaches through buffers and inverters alone, so
+# that no clock gate lies ahead of them. Only nets of the clock's own polarity are given, because
+# the tree builder may start the tree with an inverter pair.
 proc ungated_tree_nets {} {
   global clock_net
   set found {}
-  set nets [list $clock_net]
+  set nets [list [list $clock_net 0]]
   while {[llength $nets]} {
     set next {}
-    foreach net $nets {
-      lappend found $net
+    foreach entry $nets {
+      lassign $entry net inverted
+      if {!$inverted} {
+        lappend found $net
+      }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-          set output [[$inst findITerm Y] getNet]
-          if {$output ne "NULL"} {
-            lappend next $output
-          }
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master -> kind]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend next [list $output [expr {$kind eq "INV" ? !$inverted : $inverted}]]
         }
       }
     }
