@@ -23,13 +23,15 @@ scan_inputs = flow/scan.tcl flow/settings.tcl $(BUILD)/pdn/$(DESIGN).odb
 place_inputs = flow/place.tcl flow/spares.tcl flow/settings.tcl $(BUILD)/scan/$(DESIGN).odb $(SDC_FILES) $(PLACE_HOOKS)
 cts_inputs = flow/cts.tcl flow/settings.tcl $(BUILD)/place/$(DESIGN).odb $(SDC_FILES)
 route_inputs = flow/route.tcl flow/settings.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC_FILES) $(ROUTE_HOOKS)
+reference_inputs = flow/port_reference.tcl flow/settings.tcl $(BUILD)/route/$(DESIGN).def $(SDC_FILES)
+PORT_REFERENCES = $(BUILD)/reference/port_reference_func.txt $(BUILD)/reference/port_reference_shift.txt
 eco_inputs = flow/eco.tcl flow/settings.tcl $(BUILD)/route/$(DESIGN).odb $(SDC_FILES) $(ECO_HOOKS)
 final_inputs = flow/final.tcl flow/settings.tcl $(BUILD)/eco/$(DESIGN).odb $(SDC_FILES)
 gds_inputs = scripts/merge_gds.py $(BUILD)/final/$(DESIGN).def
 timing_inputs = flow/timing.tcl flow/settings.tcl $(BUILD)/final/$(DESIGN).odb $(SDC_FILES)
 handoff_inputs = flow/handoff.tcl flow/abstract.tcl flow/settings.tcl $(BUILD)/final/$(DESIGN).odb $(SDC_FILES)
 
-.PHONY: synth floorplan pdn scan place cts route eco final gds timing handoff image check_floorplan FORCE
+.PHONY: synth floorplan pdn scan place cts route reference eco final gds timing handoff image check_floorplan FORCE
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 pdn: $(BUILD)/pdn/$(DESIGN).odb
@@ -37,6 +39,7 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+reference: $(PORT_REFERENCES)
 eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
@@ -44,11 +47,11 @@ timing: $(BUILD)/timing/summary.txt
 handoff: $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/final/$(DESIGN).gds $(BUILD)/timing/summary.txt
 
 # Keep the hashes and checkpoints, which make would otherwise delete as intermediate files.
-.PRECIOUS: $(BUILD)/%.inputs $(BUILD)/%/$(DESIGN).odb
+.PRECIOUS: $(BUILD)/%.inputs $(BUILD)/%/$(DESIGN).odb $(BUILD)/reference/port_reference_%.txt
 
 # Write the hashes of a stage's inputs, touching the file only when they differ. A static
 # pattern keeps make from refusing chains that pass two stages' hashes.
-STAGES = synth floorplan pdn scan place cts route eco final gds timing handoff
+STAGES = synth floorplan pdn scan place cts route reference eco final gds timing handoff
 .SECONDEXPANSION:
 $(patsubst %,$(BUILD)/%.inputs,$(STAGES)): $(BUILD)/%.inputs: FORCE $$($$*_inputs)
 	@mkdir -p $(BUILD)
@@ -62,6 +65,13 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb scripts/layout_image.tcl
 	  openroad -gui -no_init -exit scripts/layout_image.tcl
 	convert $@.full.png -stroke white -fill none -strokewidth 2 -draw "$$(cat $@.full.png.mvg)" -colors 64 -strip $@
 	rm $@.full.png $@.full.png.mvg
+
+# The register that sign-off's timer and extraction take as the port reference on the routed
+# layout at FF, for each mode. The two sessions can run side by side.
+$(BUILD)/reference/port_reference_%.txt: $(BUILD)/reference.inputs
+	@mkdir -p $(BUILD)/reference
+	REFERENCE_MODE=$* THREADS=$(PNR_THREADS) openroad -threads $(PNR_THREADS) -no_splash -exit \
+	  flow/port_reference.tcl 2>&1 | tee $(BUILD)/reference/port_reference_$*.log
 
 # floorplan targets, held against the placed design and its scan chains
 check_floorplan: $(BUILD)/place/$(DESIGN).odb

@@ -218,6 +218,14 @@ proc run_hooks {variable} {
   }
 }
 
+# Give the reference pin of every port budget in constraints that write_sdc wrote.
+proc reference_pins {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  lmap {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} $text] { set pin }
+}
+
 # Give a pin's clock arrival at a corner, midway between early and late as sign-off takes it.
 proc clock_arrival {pin corner} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
