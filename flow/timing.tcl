@@ -6,6 +6,11 @@ set process $::env(TIMING_CORNER)
 set corner [string tolower $process]
 read_stage final [dict create $corner $process]
 set ::clock_tree_built 1
+
+# Read the wires before the constraints, because the port budgets count from the register nearest
+# the mean clock arrival as the constraints find it when they are read. Read them again after,
+# because the timer keeps the reduced wire models that it made while the constraints were read.
+read_spef $build/final/$design.spef
 read_sdc constraints/${design}_$mode.sdc
 read_spef $build/final/$design.spef
 
