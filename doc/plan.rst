@@ -812,9 +812,16 @@ block timed alone, and the flow's figures agree with sign-off's to about a
 picosecond, so 10 ps leaves the chip that room and covers the reroute after
 the last repair. The last hold repair runs with the fast corner alone,
 because port budgets chosen with both corners loaded can sit several
-picoseconds off the fast corner's (run r12). It aims 2 ps over the margin,
-because sign-off read hold at the fast corner 0.3 ps worse than the flow on
-the first layout of release 1.1 (+9.8 against +10.1 ps, run r19).
+picoseconds off the fast corner's (run r12). Its port budgets count from
+the register that sign-off's own timer and extraction pick at the fast corner
+on the routed layout, which a step before the repair finds for each mode.
+The repair's own extraction puts the registers near the mean up to a
+picosecond away from sign-off's, so it would pick another one. Through
+release 1.2 the repair also read its constraints before the wires, and there
+took a register whose clock arrives 5 ps after sign-off's reference. The
+repair aims 2 ps over the margin, because sign-off read hold at the fast
+corner 0.3 ps worse than the flow on the first layout of release 1.1 (+9.8
+against +10.1 ps, run r19).
 
 The SLVT share counts the standard cells of the final layout with an SLVT
 master, against all of its standard cells (buffers, hold and clock-tree cells
