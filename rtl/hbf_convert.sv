@@ -61,12 +61,13 @@ module hbf_convert (
 
   assign update_diagonal = update_valid && update_index < 6'd8;
 
-  always_ff @(posedge clk) begin
-    if (rst || window_start)
-      diagonal_count <= 3'd0;
-    else if (update_diagonal)
-      diagonal_count <= diagonal_count + 3'd1;
-  end
+  hbf_en_reg #(.WIDTH(3)) u_diagonal_count (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || window_start || update_diagonal),
+    .d       (rst || window_start ? 3'd0 : diagonal_count + 3'd1),
+    .q       (diagonal_count)
+  );
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -90,14 +91,20 @@ module hbf_convert (
 
   hbf_fp_from_int #(.WIDTH(48)) u_convert_re (
     .clk,
-    .a (trace_ready ? trace : update_re),
-    .y (convert_re)
+    .scan_en,
+    .valid   (update_valid || trace_ready),
+    .a       (trace_ready ? trace : update_re),
+    .y_valid (),
+    .y       (convert_re)
   );
 
   hbf_fp_from_int #(.WIDTH(48)) u_convert_im (
     .clk,
-    .a (update_im),
-    .y (convert_im)
+    .scan_en,
+    .valid   (update_valid),
+    .a       (update_im),
+    .y_valid (),
+    .y       (convert_im)
   );
 
   always_ff @(posedge clk) begin
@@ -156,9 +163,12 @@ module hbf_convert (
 
   hbf_fp_mul u_multiply (
     .clk,
-    .a (loading_stage[3] ? product : window_eps),
-    .b (loading_stage[3] ? EIGHTH : convert_re),
-    .y (product)
+    .scan_en,
+    .valid   (loading_stage[1] || loading_stage[3]),
+    .a       (loading_stage[3] ? product : window_eps),
+    .b       (loading_stage[3] ? EIGHTH : convert_re),
+    .y_valid (),
+    .y       (product)
   );
 
   hbf_en_reg #(.WIDTH(32)) u_delta (
@@ -194,9 +204,12 @@ module hbf_convert (
 
   hbf_fp_add u_add (
     .clk,
+    .scan_en,
+    .valid    (pivot_run),
     .a        (diagonal[pivot_index]),
     .b        (delta),
     .subtract (1'b0),
+    .y_valid  (),
     .y        (loaded)
   );
 
@@ -219,7 +232,16 @@ module hbf_convert (
       cp_valid <= pivot_stage[1] && window_complete;
   end
 
-  always_ff @(posedge clk) begin
+  logic pivot_clk;
+
+  hbf_clock_gate u_pivot_gate (
+    .clk         (clk),
+    .enable      (pivot_stage[1]),
+    .test_enable (scan_en),
+    .gclk        (pivot_clk)
+  );
+
+  always_ff @(posedge pivot_clk) begin
     cp_index <= pivot_stage_index[1];
     cp_data  <= loaded;
   end
@@ -232,14 +254,20 @@ module hbf_convert (
 
   hbf_fp_from_int #(.WIDTH(21)) u_pair_re (
     .clk,
-    .a (pair_re),
-    .y (pair_fp_re)
+    .scan_en,
+    .valid   (pair_valid),
+    .a       (pair_re),
+    .y_valid (),
+    .y       (pair_fp_re)
   );
 
   hbf_fp_from_int #(.WIDTH(21)) u_pair_im (
     .clk,
-    .a (pair_im),
-    .y (pair_fp_im)
+    .scan_en,
+    .valid   (pair_valid),
+    .a       (pair_im),
+    .y_valid (),
+    .y       (pair_fp_im)
   );
 
   always_ff @(posedge clk) begin
@@ -268,7 +296,17 @@ module hbf_convert (
       cw_valid <= (entry_write || pair_write) && window_complete;
   end
 
-  always_ff @(posedge clk) begin
+  // Diagonal entries open the gate too, and their words are never sent.
+  logic write_clk;
+
+  hbf_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (converted_valid || pair_stage[1]),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (pair_write) begin
       cw_addr <= 6'd36 + 6'(pair_stage_index[1]);
       cw_data <= {pair_fp_im, pair_fp_re};
@@ -290,15 +328,27 @@ module hbf_convert (
   logic [3:0] pivot_count;
   logic       done;
 
+  hbf_en_reg #(.WIDTH(6)) u_word_count (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || window_start || cw_valid),
+    .d       (rst || window_start ? 6'd0 : word_count + 6'd1),
+    .q       (word_count)
+  );
+
+  hbf_en_reg #(.WIDTH(4)) u_pivot_count (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || window_start || cp_valid),
+    .d       (rst || window_start ? 4'd0 : pivot_count + 4'd1),
+    .q       (pivot_count)
+  );
+
   always_ff @(posedge clk) begin
     if (rst || window_start) begin
-      word_count  <= '0;
-      pivot_count <= '0;
       done        <= 1'b0;
       cd_valid    <= 1'b0;
     end else begin
-      word_count  <= word_count + 6'(cw_valid);
-      pivot_count <= pivot_count + 4'(cp_valid);
       cd_valid    <= !done && word_count + 6'(cw_valid) == 6'd36
                      && pivot_count + 4'(cp_valid) == 4'd8;
       if (word_count + 6'(cw_valid) == 6'd36 && pivot_count + 4'(cp_valid) == 4'd8)

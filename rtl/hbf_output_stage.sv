@@ -92,21 +92,16 @@ module hbf_output_stage #(
 
   assign finish = active && group == 4'(LAST_GROUP) && phase == 3'd0;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      active <= 1'b0;
-      group  <= '0;
-      phase  <= '0;
-    end else if (start) begin
-      active <= 1'b1;
-      group  <= '0;
-      phase  <= '0;
-    end else if (active) begin
-      active <= !finish;
-      phase  <= phase == 3'd5 ? 3'd0 : phase + 3'd1;
-      group  <= phase == 3'd5 ? group + 4'd1 : group;
-    end
-  end
+  // The group adds the phase wrap as a carry, so it loads in every active cycle
+  // with the other two.
+  hbf_en_reg #(.WIDTH(8)) u_step (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (rst || start || active),
+    .d       (rst ? 8'd0 : start ? {1'b1, 4'd0, 3'd0}
+              : {!finish, group + 4'(phase == 3'd5), phase == 3'd5 ? 3'd0 : phase + 3'd1}),
+    .q       ({active, group, phase})
+  );
 
   // Decode the schedule step
   //
@@ -197,15 +192,28 @@ module hbf_output_stage #(
     endcase
   end
 
-  // Register the operands and compute
+  // Register the operands and compute, with every stage clocked only while the
+  // schedule runs
 
+  logic        operand_valid;
+  logic        operand_clk;
   logic [31:0] multiplier_a_q;
   logic [31:0] multiplier_b_q;
   logic [31:0] adder_a_q;
   logic [31:0] adder_b_q;
   logic        adder_subtract_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
+    operand_valid <= active;
+
+  hbf_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     multiplier_a_q   <= multiplier_a;
     multiplier_b_q   <= multiplier_b;
     adder_a_q        <= adder_a;
@@ -214,17 +222,23 @@ module hbf_output_stage #(
   end
 
   hbf_fp_mul u_multiplier (
-    .clk (clk),
-    .a   (multiplier_a_q),
-    .b   (multiplier_b_q),
-    .y   (multiplier_y)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .valid   (operand_valid),
+    .a       (multiplier_a_q),
+    .b       (multiplier_b_q),
+    .y_valid (),
+    .y       (multiplier_y)
   );
 
   hbf_fp_add u_adder (
     .clk      (clk),
+    .scan_en  (scan_en),
+    .valid    (operand_valid),
     .a        (adder_a_q),
     .b        (adder_b_q),
     .subtract (adder_subtract_q),
+    .y_valid  (),
     .y        (adder_y)
   );
 
