@@ -543,15 +543,16 @@ gates (``hbf_clock_gate``, the kit's integrated clock gate with its test
 enable on ``scan_en``) gate every register bank that has an enable. The
 gates of the memory ports have their test enable tied low.
 
-The register clock gates open in 3.3% of the workload's cycles, weighted by
-the 11,262 flops behind them, and 97% of the flop-cycles that they clock
-change the bank (run r21, ``make gate-duty``). The loads that change nothing
+The gates of the register banks built from ``hbf_en_reg`` open in 4.7% of
+the workload's cycles, weighted by the 11,599 flops behind them, and 98% of
+the flop-cycles that they clock change the bank (``make gate-duty`` on
+release 1.3's RTL, where run r21 read 3.3% and 97% for release 1.1's banks). The
+loads that change nothing
 are repeated reads of one factor-store address by the solver program, the
 old-term slots 4 and 5 at the last ring word, which holds a single term, and
 the running-sum reads of a line's first frame, which the adder discards.
-Gating these banks exactly on a change would save at most 0.024 mW of the
-15.41 mW of the registers, because the 6,513 registers without a gate draw
-almost all of it, so the enables are kept as they are. Leaving a factor-store
+Gating these banks exactly on a change would save at most 0.025 mW, so the
+enables are kept as they are. Leaving a factor-store
 port idle for a repeated address would also keep its macro clock off, about
 0.48 mW on the memories' Liberty, and is not done either.
 
@@ -590,7 +591,7 @@ fraction ``d`` of the cycles, a bank of ``N`` registers gains when
 ``N (1 - d) E_reg > (1 - d) E_low + d E_high``.
 
 The width assumes an enable that is high in half of the cycles (``d = 0.5``),
-far above the 3.3% that the gates of the present banks see in the workload.
+far above the 4.7% that the gates of the banks see in the workload.
 With the scan flop, which replaces every register after scan, that gives
 ``N > (0.794 + 1.383) / 0.766 = 2.84``, so a bank of 3 gains and a bank of 2
 does not. A bank of 3 still gains while its enable is high in up to 52% of
@@ -643,31 +644,30 @@ and ``pair_valid``, about six levels of logic.
 The share of cycles in which each group takes valid data was measured on
 the workload at ``LANES = 2`` (``make stage-duty``, which counts each
 gate's open cycles and the load cycles of the groups left ungated, and
-takes the register counts from synthesis's register record). A register's
-clock pin costs 0.89 fJ a cycle at TT (the scan flop ``SDFHx1`` holding its
-data, 0.65 fJ inside and 0.49 fF at 0.7 V, for a 40 ps clock slew), which is
-1.0 uW at 1.12 GHz. ``ICGx1`` costs 1.35 fJ a cycle when closed and
-2.39 fJ when open, which is 1.5 uW and 2.7 uW. A group is gated when the
-registers' idle cycles save more than the gate costs.
+takes the register counts from synthesis's register record). It prices a
+cycle with the energies of Register banks: 1.532 fJ a scan flop's clock
+pin, 1.587 fJ a closed gate and 2.765 fJ an open one, which at 1.12 GHz are
+1.72, 1.78 and 3.10 uW. A group is gated when the registers' idle cycles
+save more than its gates cost.
 
-===========================================  =========  ==========  =====  ==========
-group                                        registers  share used  gated  saving, mW
-===========================================  =========  ==========  =====  ==========
-reciprocal square root stages                1,294      0.034       yes    1.22
-multiply-accumulate, multipliers 0 and 1     728        0.557       yes    0.30
-multiply-accumulate, multipliers 2 and 3     728        0.587       yes    0.28
-multiply-accumulate, product adders          408        0.572       yes    0.16
-multiply-accumulate, accumulating adders     536        0.557       yes    0.22
-converter                                    619        0.145       yes    0.50
-output stage operands and FP units           349        0.459       yes    0.18
-sliding sum, add, update, ring and pair      438        0.285       yes    0.31
-covariance outputs and subarray sums         193        0.120       yes    0.16
-covariance lanes, products to accumulators   554        0.979       no     0.00
-register file read ports                     128        0.979       no     0.00
-covariance issue and subarray accumulators   79         0.979       no     0.00
-sliding sum entry pipeline, converter        59         0.07-0.55   no     0.02
+===========================================  =====  =========  ==========  ==========
+group                                        gates  registers  share used  saving, mW
+===========================================  =====  =========  ==========  ==========
+reciprocal square root stages                20     1,294      0.034       2.11
+multiply-accumulate, multipliers 0 and 1     10     728        0.557       0.53
+multiply-accumulate, multipliers 2 and 3     10     728        0.587       0.49
+multiply-accumulate, product adders          8      408        0.572       0.28
+multiply-accumulate, accumulating adders     10     536        0.557       0.38
+converter                                    14     619        0.145       0.88
+output stage operands and FP units           5      349        0.459       0.31
+sliding sum, add, update, ring and pair      4      438        0.285       0.53
+covariance outputs and subarray sums         3      193        0.120       0.29
+covariance lanes, products to accumulators   0      554        0.979       none
+register file read ports                     0      128        0.979       none
+covariance issue and subarray accumulators   0      79         0.979       none
+sliding sum entry pipeline, converter        0      59         0.07-0.55   under 0.05
 indices
-===========================================  =========  ==========  =====  ==========
+===========================================  =====  =========  ==========  ==========
 
 The covariance lanes and the read ports take valid data in every cycle of a
 frame, and frames follow each other on the workload, so a gate there would
@@ -675,24 +675,25 @@ cost more than it saves. The small groups left at the bottom are not worth
 a gate each.
 
 The 84 new gates hold 5,293 registers, which take valid data in 34% of the
-cycles, and save 3.32 mW of register clock power. The valid bits and the
-program's two new bits add 61 registers clocked every cycle, 0.06 mW, so
-the net saving is about 3.3 mW. In synthesis's register record the registers that load every
-cycle without a gate fall from 6,242 to 1,004.
+cycles, and save 5.8 mW of register clock power. The valid bits and the
+program's two new bits add 61 registers clocked every cycle, 0.1 mW, so the
+net saving is about 5.7 mW. The gates of the enabled banks add about 0.5 mW
+more. In synthesis's register record the registers that load every cycle
+without a gate fall from 6,242 to 1,004.
 
 ============================================  ===============  ===============
 on the workload at TT                         before           estimate after
 ============================================  ===============  ===============
-register power                                15.41 mW (r21)   12.2 mW
-block                                         85.8 mW (r29)    82.5 mW
+register power                                15.41 mW (r21)   about 9.7 mW
+block                                         85.8 mW (r29)    about 80 mW
 ============================================  ===============  ===============
 
 The estimate counts the clock pins alone. A stage that no longer loads
 also stops its outputs and the logic behind them from toggling, and the
 clock buffers behind a closed gate stop too, which the estimate leaves out.
 The new gates add branches to the clock tree, which it leaves out as well.
-A project goal of at most 85 mW on the workload at TT is proposed, which
-keeps 2.5 mW above the estimate for both and stays below the 100 mW of the
+The project's goal is therefore at most 85 mW on the workload at TT, which
+keeps 5 mW above the estimate for both and stays below the 100 mW of the
 limits.
 
 Physical plan
@@ -936,3 +937,18 @@ for each macro, and 49.7 mW come from the memories' Liberty, almost all of
 it at their clock pins, which are charged at every edge whether or not a
 port is enabled. The change adds 13 clock gates and leaves every register
 as it was.
+
+The RTL was changed after the freeze for release 1.2.1's change request, so
+that a damaged loading factor takes the reset value (Units, Input stage). Release
+1.2.1 made that change in the metal layers alone, and release 1.3 carries
+it in the RTL.
+
+The RTL was changed again after the freeze to gate every enabled register
+bank and the pipeline stages on their valid bits (Register banks, Pipeline
+gating). The reasons are run r21, which gives the 6,513 registers without a
+clock gate 14.57 mW of the 15.41 mW of register power on the workload, and
+the report of ``make check_gating``, which found 20 enabled banks of 3 or
+more registers without a gate in release 1.2's netlist. The change adds 103
+clock gates (307 in all, the 13 of the memories included). In the
+synthesized netlist 16,807 of the 17,836 registers are behind a gate, and
+1,029 are clocked in every cycle, against 11,177 and 6,598 in release 1.2.

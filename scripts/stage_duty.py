@@ -6,14 +6,15 @@ import fnmatch
 import re
 import sys
 
-# Clock energy at TT (0.7 V), 40 ps clock slew, from the kit's Liberty: SDFHx1 holding its
-# data takes 0.65 fJ of CLK internal energy and 0.49 fF of pin capacitance a cycle, and
-# ICGx1 takes 2.27 fF at CLK, 0.24 fJ inside when closed and 0.71 + 0.57 fJ when open.
+# Clock energy a cycle at TT (0.7 V), 40 ps clock slew, from the kit's Liberty as the
+# specification gives it (Register banks): both edges of the internal tables and C V^2 at CLK.
+# SDFHx1 holding its data takes 1.291 fJ inside and 0.492 fF, ICGx1 0.473 fJ inside when
+# closed and 0.937 + 0.714 fJ when open, with 2.274 fF at CLK.
 CLOCK_GHZ = 1.12
 VOLTS = 0.7
-FLOP_FJ = 0.65 + 0.49 * VOLTS ** 2
-GATE_CLOSED_FJ = 0.24 + 2.27 * VOLTS ** 2
-GATE_OPEN_FJ = 0.71 + 0.57 + 2.27 * VOLTS ** 2
+FLOP_FJ = 1.291 + 0.492 * VOLTS ** 2
+GATE_CLOSED_FJ = 0.473 + 2.274 * VOLTS ** 2
+GATE_OPEN_FJ = 0.937 + 0.714 + 2.274 * VOLTS ** 2
 
 GATE_LINE = re.compile(r"^CLOCK_GATE (\S+) cycles (\d+) open (\d+)\s*$")
 STAGE_LINE = re.compile(r"^STAGE_DUTY (\S+) group (.+?) registers (.+?) cycles (\d+) used (\d+)\s*$")

@@ -131,7 +131,8 @@ command = "make check_spares"
 says = "farther than 40.0 um from some logic"
 needs = ["build/helicon_bf/final/helicon_bf.def"]
 
-# Power on the workload at TT, the bound of release 1.1
+# Power on the workload at TT, from the specification's estimate with the pipeline stages gated
+# (Pipeline gating), 5 mW above it
 [[goal]]
 figure = "power_mw"
-max = 100
+max = 85
