@@ -122,10 +122,12 @@ Reset
 follows ``rst_n`` by two to three cycles, on both edges. ``rst_n`` must stay
 low for at least 4 rising edges of ``clk``; a shorter pulse may be missed.
 The reset clears the FIFO, the register file's valid state, every sequencer
-and pipeline valid bit, the output buffer, the line counters and the shadow
-and line configurations, which return to their reset values. Data in the
-datapath and the memories is not cleared and is never used before it is
-written again.
+and pipeline valid bit that controls the data flow, the output buffer, the
+line counters and the shadow and line configurations, which return to their
+reset values. Data in the datapath and the memories is not cleared and is
+never used before it is written again. The valid bits inside the arithmetic
+units, which only open their stages' clock gates, are not reset and drain
+within 10 cycles of the reset.
 
 While the block is in reset ``in_ready`` and ``out_valid`` are low, from the
 first cycle of its internal reset to the last. A beat accepted in the two

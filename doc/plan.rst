@@ -533,8 +533,13 @@ Reset and clocking
 
 One clock, ``clk``, at 892.8 ps. ``rst_n`` passes through a two-stage
 synchronizer (``hbf_reset_sync``) and a third register, and the synchronized
-reset is applied synchronously to control state only: valid bits, FIFO
-pointers, sequencers, line counters and the shadow and line configurations.
+reset is applied synchronously to control state only: the valid bits of the
+data flow, FIFO pointers, sequencers, line counters and the shadow and line
+configurations. The valid bits inside the arithmetic units (the FP units,
+the reciprocal square root pipe and the multiply-accumulate unit's operand
+and first-term bits, 61 in all) only open clock gates, so they are not
+reset. They drain within 10 cycles, and a stage that they open during that
+time loads data that nothing reads.
 Datapath registers and memory contents are not reset and are never read
 before they are written. ``in_ready`` and ``out_valid`` are loaded from the
 synchronizer's second stage, one cycle ahead of the internal reset, so they
@@ -575,7 +580,7 @@ taken from the kit's sequential Liberty at a clock slew of 40 ps. The
 internal energy adds the rising and the falling edge and the VDD and VSS
 tables, as the power report does, and the pin's capacitance adds C V^2.
 
-=====================================  =======  =============  =========  ==
+=====================================  =======  =============  =========  =========
 pin, state                             C, fF    internal, fJ   CV^2, fJ   cycle, fJ
 =====================================  =======  =============  =========  =========
 ``DFFHQNx1`` CLK, value held           0.490    1.255          0.240      1.495
@@ -606,7 +611,7 @@ report lists each bank with its load condition and gate, the narrower banks,
 and every register whose hold condition it could not decide. Note that a
 counter's upper bits hold while its lower bits are not all ones, so part of
 a counter without an enable can appear as a bank of its own.
-=======
+
 Pipeline gating
 ~~~~~~~~~~~~~~~
 
@@ -625,9 +630,16 @@ first-term register loads with the real product adder's first stage.
 
 A gated stage holds its last value where it used to load data that nothing
 reads. That leaves the function unchanged only if no stage is read in a
-cycle in which it would now differ, which is checked in three ways. Every
-gated register is read only under the valid bit that loaded it, or by a
-stage that is itself gated on the next bit of the same pipe. The
+cycle in which it would now differ, which is checked in three ways. A gated
+register is read under the valid bit that loaded it, or by a stage that is
+itself gated on the next bit of the same pipe, with two exceptions. The
+imaginary accumulating adder reads the imaginary product sum whenever the
+real one is valid, and after a square (``multiply_low`` without
+``multiply_high``) that sum is stale, but the program never uses the
+imaginary result of a square. The output stage captures its FP results on
+decodes of its schedule step, from step 3 on, and its first adder results
+and steps 60 and 61 are never captured, so each of its gates has a cycle of
+slack at both ends of a window. The
 scheduling script runs the solver program on symbols with every
 multiply-accumulate stage unknown except in the cycle after it loads, and
 fails when a result depends on an unknown (as it does when the scale
