@@ -415,6 +415,109 @@ review, by working the change request through them.
        cells, so no buffer was needed (``eps_changes.txt``, run r26).
 
 
+Review of the clock gating change
+---------------------------------
+
+The change gives every enabled register bank of 3 or more registers a clock
+gate and clocks the pipeline stages of the arithmetic units only when they
+take valid data (the specification, Register banks and Pipeline gating).
+It was reviewed before any release build, from the requirements, the
+specification's changed sections and the RTL's difference from commit
+602667e to commit e1a0aa9. The review ran the old and the new RTL side by
+side in one testbench and compared ``in_ready``, ``out_valid`` and
+``out_data`` in every cycle. That side-by-side bench and the scratch copies
+below were kept in the review's own build folder and are not in the tree.
+It found no fault in the RTL. Its findings are in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - CG-1
+     - medium
+     - A merge left a broken table border and a stray separator in the
+       specification, so docutils dropped the energy table of Register
+       banks and swallowed the heading of Pipeline gating.
+     - Border and heading restored.
+     - Every document parses with docutils without a warning (commit
+       66e1194).
+   * - CG-2
+     - low
+     - The new valid bits inside the arithmetic units (61 flops) are not
+       reset, while the specification and the interface said that reset
+       clears every pipeline valid bit. A reset 672 cycles after the first
+       beat left ``u_rsqrt.stage_valid[8]`` high one cycle after the
+       internal reset, at 363 of 901 reset offsets.
+     - The bits only open gates and drain within 10 cycles, long before
+       any write after reset, so they stay without reset and both
+       documents say so.
+     - The side-by-side reset sweep (901 offsets, 0 port mismatches) and
+       ``tests/reset/run_reset.py rtl`` (pass).
+   * - CG-3
+     - note
+     - Four one-cycle shifts of enables in the output stage (the operand
+       gate and the multiplier valid early, the adder valid early and
+       late) change no output, and no testbench run fails.
+     - None. The stage captures its FP results from step 3 on, and its
+       first adder results and steps 60 and 61 are never captured, so each
+       gate has a cycle of slack at both ends of a window. The
+       specification says so.
+     - Each shift: ``make tb``, 0 of 11 runs failed, 0 port mismatches.
+   * - CG-4
+     - note
+     - The frame sequencer's sample bank (``u_sample``) enabled one cycle
+       late changes no output.
+     - None. Its registers are read only when ``frame_start`` is high or at
+       the last frame cycle, at least a frame later, and ring addressing is
+       relative.
+     - ``make tb``, 0 of 11 runs failed, 0 port mismatches.
+   * - CG-5
+     - note
+     - The specification's rule that a gated stage is read only under the
+       valid bit that loaded it does not hold for the imaginary
+       accumulating adder after a square, nor for the output stage's
+       captures.
+     - The rule names both exceptions and why each is safe.
+     - ``make check-generated``: the program's symbolic run passes.
+
+Cases worked without a finding, each with the run that backs it:
+
+- An enable one cycle late or early in 56 scratch copies, one ``make tb``
+  each. 50 fail all 11 runs, covering every pattern: the counters of the
+  input stage, frame sequencer, program, queues, sliding sum, output stage
+  and converter, the converter's and the sliding sum's stage gates, the
+  covariance gates, the FP units' valids, the multiply-accumulate gates and
+  the reciprocal square root stages 1, 5 and 10. The solver start
+  control's counter (``u_since``) late fails 2 of 11, through the RTL
+  assertion that two lanes never copy in one cycle. The other five copies
+  are CG-3 and CG-4.
+- Stalls on either stream: 40 seeds of six stall and gap runs, 240 passed
+  with 0 port mismatches.
+- Reset in mid-line: one reset at every 7th cycle from 0 to 6,300 cycles
+  after the first beat, 901 passed with 0 port mismatches.
+- Start-up in four states: from X and from three random starts over all 11
+  runs, 44 passed with 0 mismatches.
+- First and last frames of a line and the first line after reset: the
+  lines, short, range, eps and reset runs side by side, no difference.
+- Enables wider than the old load condition (``u_frame_cycle``,
+  ``u_read_side``, the converter's write and pivot gates): each computes a
+  next state equal to the held value, and the side-by-side runs show no
+  difference.
+- Enable timing on the trial layout of the same RTL: the deepest new
+  enables, ``u_slide.u_ring_gate`` and ``u_frame_seq.u_window``, have +219
+  and +324 ps of setup slack at SS at their gates.
+
+Scan shift and capture were argued from the structure and not simulated in
+the review: every new gate has its test enable on ``scan_en``, so in shift
+every gate is open and in capture each follows its functional enable. The
+scan shift simulation of ``make checks`` runs on the routed netlist. Lines
+of N = 0 (65,536 samples) were not run.
+
 State
 -----
 
