@@ -14,16 +14,31 @@ SOURCES = ["rtl/hbf_pkg.sv", "rtl/hbf_clock_gate.sv", "rtl/hbf_en_reg.sv", "rtl/
            "rtl/hbf_fp_mul.sv", "rtl/hbf_fp_add.sv", "rtl/hbf_output_stage.sv"]
 CELLS = ["tests/unit/front/ICGx1_ASAP7_75t_L.sv"]
 
-# The two controls run first. "operand" shows that the survivor does change the
-# adder's operand register, "broken" is a mutant of the same kind that changes
-# the products and with them the outputs.
+OUTPUT_STAGE = {"top": ["--top", "hbf_output_stage"], "proof": "output_stage.sby"}
+ADDER = {"top": ["--top", "hbf_fp_add", "--reset", "none"], "proof": "adder.sby"}
+
+# Each survivor's controls run before it. "operand" and "sticky" show that the
+# survivor does change a register, "broken" and "hidden" are mutants of the same
+# kind that change the outputs.
 CASES = [
-    {"name": "operand", "mutant": ("adder_a", 0, 2, 0), "differ": ["u_adder.*"],
-     "expect": "FAIL", "assertion": "holds_adder_a_q"},
-    {"name": "broken", "mutant": ("multiplier_a", 4, 0, 0), "differ": ["adder_a_q", "u_adder.*"],
-     "expect": "FAIL", "assertion": "holds_multiplier_a_q"},
-    {"name": "survivor", "mutant": ("adder_a", 0, 2, 0), "differ": ["adder_a_q", "u_adder.*"],
-     "expect": "PASS", "assertion": None},
+    {"name": "operand", **OUTPUT_STAGE, "change": "phase[2] stuck at 0 in item 0 of adder_a",
+     "mutant": ["--signal", "adder_a", "--item", "0", "--bit", "2", "--value", "0"],
+     "differ": ["u_adder.*"], "expect": "FAIL", "assertion": "holds_adder_a_q"},
+    {"name": "broken", **OUTPUT_STAGE, "change": "phase[0] stuck at 0 in item 4 of multiplier_a",
+     "mutant": ["--signal", "multiplier_a", "--item", "4", "--bit", "0", "--value", "0"],
+     "differ": ["adder_a_q", "u_adder.*"], "expect": "FAIL", "assertion": "holds_multiplier_a_q"},
+    {"name": "survivor", **OUTPUT_STAGE, "change": "phase[2] stuck at 0 in item 0 of adder_a",
+     "mutant": ["--signal", "adder_a", "--item", "0", "--bit", "2", "--value", "0"],
+     "differ": ["adder_a_q", "u_adder.*"], "expect": "PASS", "assertion": None},
+    {"name": "adder_sticky", **ADDER, "change": "the leading '!zero_a' of hbf_fp_add.sv:97 stuck at 1",
+     "mutant": ["--text", "!zero_a", "--at", "hbf_fp_add.sv:97", "--occurrence", "1", "--value", "1"],
+     "differ": [], "expect": "FAIL", "assertion": "holds_s1_small"},
+    {"name": "adder_hidden", **ADDER, "change": "the leading '!zero_a' of hbf_fp_add.sv:97 stuck at 0",
+     "mutant": ["--text", "!zero_a", "--at", "hbf_fp_add.sv:97", "--occurrence", "1", "--value", "0"],
+     "differ": ["s1_small"], "expect": "FAIL", "assertion": "holds_y"},
+    {"name": "adder_survivor", **ADDER, "change": "the leading '!zero_a' of hbf_fp_add.sv:97 stuck at 1",
+     "mutant": ["--text", "!zero_a", "--at", "hbf_fp_add.sv:97", "--occurrence", "1", "--value", "1"],
+     "differ": ["s1_small"], "expect": "PASS", "assertion": None},
 ]
 
 
@@ -38,10 +53,8 @@ def parse_arguments():
 
 
 def build_miter(args, case, folder):
-    signal, item, bit, value = case["mutant"]
-    command = [args.yosys, "-q", "-l", str(folder / "miter.log"), "-y", str(HERE / "output_stage_miter.py"), "--",
-               "--signal", signal, "--item", str(item), "--bit", str(bit), "--value", str(value),
-               "--output", str(folder / "miter.il")]
+    command = [args.yosys, "-q", "-l", str(folder / "miter.log"), "-y", str(HERE / "mutant_miter.py"), "--",
+               *case["top"], *case["mutant"], "--output", str(folder / "miter.il")]
     for cell in CELLS:
         command += ["--cell", str(ROOT / cell)]
     for pattern in case["differ"]:
@@ -61,12 +74,12 @@ def build_miter(args, case, folder):
     return True
 
 
-def prove(args, folder):
-    shutil.copy(HERE / "output_stage.sby", folder / "output_stage.sby")
+def prove(args, case, folder):
+    shutil.copy(HERE / case["proof"], folder / case["proof"])
     log = folder / "sby.log"
     with open(log, "w") as stream:
         try:
-            subprocess.run([args.sby, "-f", "-j", str(args.jobs), "-d", "proof", "output_stage.sby"],
+            subprocess.run([args.sby, "-f", "-j", str(args.jobs), "-d", "proof", case["proof"]],
                            cwd=folder, stdout=stream, stderr=subprocess.STDOUT)
         except OSError as error:
             stream.write(f"{error}\n")
@@ -78,17 +91,16 @@ def prove(args, folder):
 def run_case(args, case):
     folder = Path(args.build).resolve() / case["name"]
     folder.mkdir(parents=True, exist_ok=True)
-    signal, item, bit, value = case["mutant"]
-    print(f"mutant proofs: {case['name']}: phase[{bit}] stuck at {value} in item {item} of {signal}, "
-          f"expecting {case['expect']}", flush=True)
+    print(f"mutant proofs: {case['name']}: {case['change']}, expecting {case['expect']}", flush=True)
     start = time.time()
     if not build_miter(args, case, folder):
         print(f"mutant proofs: {case['name']}: the miter could not be built")
         return False
-    verdict, log = prove(args, folder)
+    verdict, log = prove(args, case, folder)
     seconds = time.time() - start
     for line in log.splitlines():
-        if "summary:" in line and ("failed assertion" in line or "successful proof" in line):
+        if "summary:" in line and any(word in line for word in ("failed assertion", "successful proof",
+                                                                "returned PASS")):
             print(f"  {line.split('summary:')[1].strip()}")
     print(f"mutant proofs: {case['name']}: {verdict} after {seconds:.0f} s ({folder / 'sby.log'})", flush=True)
 

@@ -1,8 +1,9 @@
-# Output stage mutant miter
+# Mutant miter
 
 import argparse
 import fnmatch
 import sys
+from pathlib import Path
 
 from pyosys import libyosys as ys
 
@@ -12,10 +13,15 @@ def parse_arguments():
     parser.add_argument("--top", default="hbf_output_stage")
     parser.add_argument("--cell", action="append", default=[], help="kit cell model, read as a box")
     parser.add_argument("--clock-gate", default="ICGx1_ASAP7_75t_L")
+    parser.add_argument("--reset", default="rst", help="reset port, asserted in the first cycle (none: no reset)")
+    parser.add_argument("--scan-enable", default="scan_en", help="scan enable port, held at 0")
     parser.add_argument("--signal", help="signal whose case logic holds the mutant")
     parser.add_argument("--subject", default="phase", help="case expression of that logic")
     parser.add_argument("--item", type=int, help="case item value")
     parser.add_argument("--bit", type=int, help="bit of the subject in the item's comparison")
+    parser.add_argument("--text", help="operator whose one-bit result holds the mutant, as written")
+    parser.add_argument("--at", help="source file and line of that operator (hbf_fp_add.sv:97)")
+    parser.add_argument("--occurrence", type=int, default=1, help="which match of the text on the line")
     parser.add_argument("--value", type=int, choices=(0, 1), help="value the bit is stuck at")
     parser.add_argument("--differ", action="append", default=[],
                         help="registers allowed to differ between the copies (glob)")
@@ -187,6 +193,48 @@ def mutate(module, args):
     free_when_two_match(module, compare)
 
 
+def source_span(cell):
+    # read_slang writes FILE:LINE.COLUMN-LINE.COLUMN, the end column exclusive
+    for place in cell.get_src_attribute().split("|"):
+        path, _, span = place.rpartition(":")
+        try:
+            start, end = span.split("-")
+            line, column = (int(number) for number in start.split("."))
+            end_line, end_column = (int(number) for number in end.split("."))
+        except ValueError:
+            continue
+        if line == end_line:
+            yield path, line, column, end_column
+
+
+def mutate_operator(module, args):
+    name, _, line_text = args.at.rpartition(":")
+    line_number = int(line_text)
+    paths = [source for source in args.sources if Path(source).name == name]
+    if len(paths) != 1:
+        fail(f"no single source named {name}")
+    line = Path(paths[0]).read_text().splitlines()[line_number - 1]
+
+    found = []
+    for cell in module.cells_.values():
+        for path, number, column, end_column in source_span(cell):
+            if Path(path).name == name and number == line_number and line[column - 1:end_column - 1] == args.text:
+                found.append((column, cell.name.str(), cell))
+    found.sort(key=lambda match: match[:2])
+    if len(found) < args.occurrence:
+        fail(f"found {len(found)} cells for '{args.text}' on {args.at}, not {args.occurrence}")
+    column, _, cell = found[args.occurrence - 1]
+    if port(cell, "\\Y").size() != 1:
+        fail(f"{cell.type.str()} {cell.name.str()} has more than one output bit")
+
+    # cut the result off its loads and drive them with the stuck value
+    loads = port(cell, "\\Y")
+    cell.setPort(ys.IdString("\\Y"), ys.SigSpec(module.addWire(new_name(module, "mutant_result"), 1)))
+    module.connect(loads, ys.SigSpec(ys.State.S1 if args.value else ys.State.S0, 1))
+    print(f"miter: mutant '{args.text}' stuck at {args.value} in {cell.type.str()} {cell.name.str()} "
+          f"({name}:{line_number}.{column})")
+
+
 def free_when_two_match(module, compare):
     # The mutated item can match together with another one. Which of the two
     # wins depends on how the case was mapped, so let the selection take any
@@ -233,14 +281,25 @@ def next_state(module, cell, q, label):
     return module.Mux(new_name(module, label), q, port(cell, "\\D"), port(cell, "\\EN"))
 
 
+def input_wire(module, name):
+    wire = module.wire(ys.IdString(f"\\in_{name}"))
+    if wire is None:
+        fail(f"the miter has no input {name}")
+    return wire
+
+
 def constrain(module, args):
     initial = module.Initstate(new_name(module, "initial"))
     after_reset = module.LogicNot(new_name(module, "after_reset"), initial)
     one = ys.SigSpec(ys.State.S1, 1)
 
     # reset in the first cycle and scan shifting off
-    module.addAssume(new_name(module, "reset_first"), ys.SigSpec(module.wire(ys.IdString("\\in_rst"))), initial)
-    scan = module.LogicNot(new_name(module, "scan_off"), ys.SigSpec(module.wire(ys.IdString("\\in_scan_en"))))
+    checked = one
+    if args.reset != "none":
+        reset = ys.SigSpec(input_wire(module, args.reset))
+        module.addAssume(new_name(module, "reset_first"), reset, initial)
+        checked = after_reset
+    scan = module.LogicNot(new_name(module, "scan_off"), ys.SigSpec(input_wire(module, args.scan_enable)))
     module.addAssume(new_name(module, "scan_held_off"), scan, one)
 
     # Keep one register for both copies wherever the two must agree, and assert
@@ -260,7 +319,7 @@ def constrain(module, args):
         module.remove(gate)
         module.connect(gate_q, gold_q)
         equal = module.Eq(new_name(module, f"next_{label}"), gold_next, gate_next)
-        module.addAssert(new_name(module, f"holds_{label}"), equal, after_reset)
+        module.addAssert(new_name(module, f"holds_{label}"), equal, checked)
         shared += 1
     print(f"miter: {shared} of {len(pairs)} registers shared, the rest start equal in both copies")
 
@@ -280,6 +339,8 @@ def main():
     ys.run_pass("copy gold gate", design)
     if args.signal:
         mutate(design.module(ys.IdString("\\gate")), args)
+    elif args.text:
+        mutate_operator(design.module(ys.IdString("\\gate")), args)
 
     # join both copies on their inputs
     ys.run_pass("miter -equiv -flatten -make_assert gold gate miter", design)
