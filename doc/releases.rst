@@ -12,6 +12,7 @@ the run records under runs/ give the details.
 =======  ===============  ============  ===============  ====================
 release  release commit   built from    sign-off runs    verdict
 =======  ===============  ============  ===============  ====================
+1.3      4298e9e          1d5ea1e       r30              SIGNOFF PASS
 1.2.1    f4e88b1          9bf132b       r26 to r29       SIGNOFF PASS
 1.2      a20b99a          8c82925       r24, r28, r29    SIGNOFF PASS
 1.1      15df44f          098029a       r20              SIGNOFF PASS
@@ -47,6 +48,127 @@ them. Since release 1.3 the lock holds the bench and cases with the change
 in place and no patch, so a release run of an older commit must be given
 the lock of its own time beside the checkout, or its lock check fails on
 the bench files that the change altered.
+
+Release 1.3
+-----------
+
+Release 1.3 is a full mask set. It carries the loading factor change of
+release 1.2.1 in the RTL, gives every enabled register bank a clock gate,
+gates the pipeline stages of the arithmetic units on their valid bits,
+repairs hold at the ports against sign-off's reference register, and checks
+the hand-off's LVS netlist against the layout. The outline, the pin sides
+and the macro places are those of release 1.2.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- The loading factor change was folded into the tree (commit 602667e): the
+  RTL, model, cases, bench and documents carry it, and the tree matches the
+  renewed lock. Its patches, ECO configuration and patched copy left the
+  tree, and doc/metal_changes.rst keeps what the next metal-only change
+  needs. The model tests and the bench at ``LANES`` = 1, 2 and 3 passed on
+  the folded tree (11 of 11 runs at each size).
+- Run r21 gave the 6,513 registers without a clock gate 14.57 mW of the
+  15.41 mW of register power, and ``make check_gating`` found 20 enabled
+  banks of 3 or more registers without a gate in release 1.2's netlist. The
+  specification now defines a bank and derives the narrowest bank worth a
+  gate, 3 registers (Register banks). Every bank at or above it is gated
+  with the design's own gate, and the pipeline stages that idle are gated on
+  their valid bits where the gate saves more than it costs (Pipeline
+  gating, ``make stage-duty``). The change adds 103 gates. The design
+  review (doc/design_review.rst, Review of the clock gating change) ran the
+  old and new RTL side by side and found no RTL fault.
+- Release 1.2's last hold repair counted the port budgets from a register
+  picked before any wire was read, 6.3 ps off sign-off's mean, and left the
+  port paths at +7.0 ps at FF. A reference step now picks the register as
+  sign-off's timer does on the routed layout (``make reference``), and the
+  repair counts from it in both modes.
+- ``make check_lvs_netlist`` holds ``helicon_bf_lvs.v`` to the final DEF,
+  instance by instance and pin by pin, supplies, fillers, taps and spares
+  included. ``make handoff`` runs it, and so does ``make checks``.
+- The sign-off configuration has two new faults, ``swapped_lvs_pins`` and
+  ``enabled_bank_without_gate``, and a project power goal of 85 mW.
+
+Building
+~~~~~~~~
+
+Clone the repository, link ``build/`` to an empty folder under /var/cache,
+check out commit 1d5ea1e and run ``make signoff SIGNOFF_FLAGS=--record``,
+commit ``runs/signoff.csv`` there (which gives 4298e9e), and run ``make
+release`` on the same build. ``make handoff`` alone builds the layout and
+the hand-off views, in 16 minutes on 8 threads.
+
+Sign-off run
+~~~~~~~~~~~~
+
+Run r30 built release 1.3 from a clean clone of 1d5ea1e with an empty
+build folder (runs/r30_release_1_3.rst). ``make signoff`` took 78 minutes.
+Its whole sign-off run passed every check but ``faults``, whose eight
+copies could not be made because the disk filled up (``No space left on
+device``), and it recorded 17 figures. ``make checks`` passed, the two new
+checks included. The figures were committed as 4298e9e, and ``make
+release`` on the same build ended in ``SIGNOFF PASS`` with the lock
+compared, in 58 minutes: 30 checks passed, lock 3 of 3, goals 4 of 4,
+faults 8 of 8 and record 19 of 19. The final DEF of a working
+build of c09529f, whose RTL and flow equal 1d5ea1e's, is equal to r30's.
+
+Figures
+~~~~~~~
+
+Slacks are the worst of both modes. The "checks" rows come from ``make
+checks`` in the same build.
+
+=============================  =====================  ===============================  ===============================
+figure                         limit                  release 1.2 (r24, a20b99a)       release 1.3 (r30, 4298e9e)
+=============================  =====================  ===============================  ===============================
+setup, both modes, 3 corners   no negative slack      +21.8 ps (func, SS)              +25.8 ps (func, SS)
+hold, both modes, 3 corners    no negative slack      +7.0 ps (FF), 10 ps aimed        +10.8 ps (FF), 10 ps aimed
+clock slew at TT               60 ps                  40.4 ps at the registers         38.4 ps at the registers
+port-register skew             44.6 ps                12.0 ps                          15.1 ps
+utilization at the floorplan   63%                    64.1% (70.5% routed)             63.8% (71.1% routed)
+spare cells                    plan: 40 um reach      840, 33.9 um worst reach         840, 33.9 um worst reach
+SLVT share                     35% (own check)        15.3% (checks)                   16.0% of 101,272 (checks)
+accumulator loop slack         (own check)            +138.7 ps at SS (checks)         +41.1 ps at SS (checks)
+coverage                       90% lines, branches    99.8% lines, 99.6% branches      99.8% lines, 99.6% branches
+mutants                        85% of all, 70% ctrl   28 of 30, 20 of 20               27 of 30, 20 of 20
+equivalence, LVS, gate sim     pass                   pass                             pass
+DRC                            clean                  0 judged markers                 0 judged markers
+IR drop                        2.5% per rail          VDD 0.88%, VSS 0.91%             VDD 0.78%, VSS 0.78%
+power on the workload at TT    100 mW (limits' goal)  85.8 mW                          73.2 mW (own goal 85 mW)
+logic cells                    about 85,000           82,776                           81,474
+gating check                   every bank of 3 gated  20 banks ungated (the check)     pass, 0 undecided (checks)
+LVS netlist against layout     agree (own check)      not checked                      359,434 cells agree (checks)
+Liberty against the block      2 ps per port slack    0.48 ps worst (checks)           0.58 ps worst (checks)
+=============================  =====================  ===============================  ===============================
+
+The accumulator loop has less slack than in release 1.2 because the
+repairs took another course on the new netlist. It is still the
+own check's pass.
+
+Power before and after the gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power check gives each instance's power on the workload at TT
+(``scripts/power_by_class.py``). The specification's estimate was about
+80 mW, from the registers' clock pins alone. The sign-off figure is lower
+because the stages that no longer load also stop the logic and the clock
+buffers behind them.
+
+======================  ===============================  ===============================
+class                   release 1.2 (r24)                release 1.3 (r30)
+======================  ===============================  ===============================
+memories                10, 17.30 mW                     10, 17.32 mW
+registers               17,831, 15.76 mW                 17,892, 8.86 mW
+logic, fillers too      313,315, 14.47 mW                307,341, 10.87 mW
+buffers and inverters   31,794, 12.02 mW                 33,884, 9.67 mW
+clock gates             204, 0.20 mW                     307, 0.50 mW
+total                   85.8 mW                          73.2 mW
+======================  ===============================  ===============================
+
+In the synthesized netlist 16,807 of the 17,836 registers are behind a
+gate and 1,029 are clocked in every cycle, against 11,177 and 6,598 in
+release 1.2. With the 56 spare flops, which stay on the tree ungated, the
+layout has 1,085 registers without a gate.
 
 Release 1.2.1
 -------------
@@ -446,85 +568,91 @@ an interval of 256 and 86 cycles with a latency of 558 and 396 (commit
 Weaknesses
 ----------
 
-Nothing is on the pending list. These weaknesses stand for releases 1.2 and
-1.2.1:
+Nothing is on the pending list. These weaknesses stand for release 1.3.
+Those of releases 1.2 and 1.2.1 are listed here at their release commit
+f4e88b1.
 
-- Hold at FF reads +7.0 ps in sign-off (run r24), and +7.5 ps on the same
-  path in release 1.2.1 (runs r28 and r29), under the 10 ps margin that the block
-  aims to leave for flat timing at the chip. The path is the scan input
-  from ``scan_in[7]`` to ``u_input.u_port.q[22]``. The flow's own timing read
-  +12.0 ps at FF. The port budgets count from one register's clock, and
-  sign-off's constraints took ``u_output.g_copy[4].u_weight.q[46]``, whose
-  clock arrives at 143.3 ps at FF, 12 ps before the mean, where the flow's
-  last hold repair, timing FF alone, took a register at 148.8 ps. The
-  repair therefore left the port input paths about 5 ps short of its aim.
-  Setup and hold still pass at every corner, and the flat timing of the
-  hand-off netlist reads +4.9 ps at FF. The next layout change must repair
-  the port paths against sign-off's reference register.
-- The DRC deck of a sign-off run checks 62 of the die's 308 windows.
-  Run r25 ran it on the release 1.2 layout with the default draw and 12
-  further seeds, all in full, and checked 262 windows with no judged
-  marker. No draw made reached these 46 windows (column.row from the
-  south-west corner): 0.0, 1.0, 2.0, 5.0, 6.0, 7.0, 8.0, 16.0, 0.1, 2.1,
-  6.1, 7.1, 8.1, 15.1, 16.1, 0.2, 2.2, 6.2, 7.2, 8.2, 1.3, 6.3, 7.3, 8.3,
-  10.3, 7.4, 8.4, 15.7, 19.7, 8.8, 16.10, 7.11, 15.11, 16.11, 5.12, 6.12,
-  7.12, 8.12, 15.12, 16.12, 5.13, 6.13, 7.13, 8.13, 15.13 and 16.13. Forty
-  of them lie over or beside macros, and 1.0, 1.3, 10.3, 15.7, 19.7 and 8.8
-  are in the standard-cell area. The markers in the rules that stock blocks
-  break too are not judged.
-- The changed layout's DRC ran on the default 62 windows, 4 of the 15
-  windows that the changed shapes touch, and with seeds 2, 3, 20 and 24
-  for the others (run r27), all with no judged marker. Window 1.3, which no
-  draw has reached on either release, was not checked.
+- The DRC deck of a sign-off run checks 62 of the die's 308 windows. On the
+  release 1.3 layout the default draw and seeds 1, 2, 3, 4, 7, 8, 13 and 24 checked 244
+  windows with no judged marker (run r30). No draw made reached these 64
+  windows (column.row from the south-west corner): 0.0, 1.0, 2.0, 5.0, 6.0, 7.0, 8.0, 9.0, 11.0, 14.0, 16.0, 0.1, 1.1, 2.1, 5.1, 6.1, 7.1, 8.1, 15.1, 16.1, 0.2, 2.2, 5.2, 6.2, 7.2, 8.2, 1.3, 6.3, 7.3, 8.3, 5.4, 7.4, 8.4, 12.4, 11.5, 0.7, 8.7, 14.7, 15.7, 8.8, 13.8, 16.10, 17.10, 1.11, 7.11, 8.11, 15.11, 16.11, 17.11, 21.11, 5.12, 6.12, 7.12, 8.12, 15.12, 16.12, 17.12, 5.13, 6.13, 7.13, 8.13, 10.13, 15.13 and 16.13. Forty-seven
+  of them lie at least 10% under macros, and 1.0, 9.0, 11.0, 14.0, 1.1, 1.3, 12.4, 11.5, 0.7, 8.7, 14.7, 15.7, 8.8, 13.8, 1.11, 21.11 and 10.13 are in the
+  standard-cell area. The markers in
+  the rules that stock blocks break too are not judged.
 - The memories' timing views are typical only, so every path that touches a
   memory is an estimate (derated by 10%), and their power is what Liberty and
   ``macro_mw`` give, so power and IR drop are estimates too. The memory
   clock gating's saving is an upper estimate (Release 1.1).
+- No transistor-level LVS is run on the hand-off's LVS netlist
+  (``helicon_bf_lvs.v``). ``make check_lvs_netlist`` compares its
+  connectivity with the final DEF, and both are written from the same
+  database, so it catches faults in writing the hand-off and later edits,
+  not faults of the database. The sign-off lvs check traces the GDS's metal
+  and vias to the cells' pins and compares that with the database.
+- ``make check_lvs_netlist`` in ``make handoff`` is redone by the files'
+  dates, not by their content as the stages are.
+- ``make check_gating`` finds an enable only where one net or two nets
+  together force a register to hold. It misses 11 one-bit flags of release
+  1.2's netlist whose hold takes three nets, and the registers of a
+  counter without a common enable net can split into banks of their own,
+  so a bank's width can differ by a bit or two between syntheses. Cones of
+  more than 18 inputs are decided at a cut near the next state, and "no
+  enable" there rests on 6,144 random patterns. A register whose hold it
+  cannot decide is listed in its report and fails nothing (none in
+  release 1.3).
+- 60 enabled registers in 51 banks narrower than 3 keep their hold
+  multiplexers, as the specification's width allows.
+- The valid bits inside the arithmetic units (61 flops) are not reset. They
+  only open clock gates and drain within 10 cycles (the specification,
+  Reset and clocking).
+- Four one-cycle shifts of gate enables in the output stage and one in the
+  frame sequencer change no output, so no test can catch them (design
+  review, CG-3 and CG-4). The solver start control's counter enabled one
+  cycle late is caught only by an RTL assertion, which no netlist
+  simulation carries.
+- The review's side-by-side bench of the old and new RTL, and its shifted
+  enables, were run in the review's own build folder and are not in the
+  tree. The review argued scan from the structure and did not simulate it.
+  ``make checks`` runs the scan shift through every chain of the routed
+  netlist.
+- The power estimate of the specification counts the registers' clock pins
+  alone (about 80 mW), and the sign-off power check read 73.2 mW. The
+  project goal of 85 mW follows the estimate.
+- Three mutants survive in run r30: the output stage's case item of
+  ``adder_a``, the packing logic's underflow compare, and the leading bit of
+  the smaller significand in the output stage's adder, new with this
+  release. They change no output, by proofs on miters of the output stage
+  and of the adder (``make mutant-proofs``), which model the clock gate as
+  an enable and hold ``scan_en`` at 0. The third proof was added in commit
+  a03cb30, after the release commit.
+- The port reference step adds about 7 minutes to a build and two SPEF
+  copies of 157 MB. It relies on the exact ``when`` text of the kit's flop
+  Liberty, and fails when that changes. The route and clock-tree stages and
+  the hand-off's shift constraints still read the constraints before any
+  wire, so the hand-off's shift SDC names a register picked without wires.
 - The tree aims each memory's clock 25 ps before the mean register arrival,
-  and after routing they lie between 58.3 and 15.1 ps before it at SS.
-  Setup and hold still pass at every corner.
-- Release 1.2.1 uses two spare cells of one cluster. The new reset net,
-  which the ``NAND2x1`` drives into five pins within 8.2 um, reads a slew
-  of 72.1 ps at SS (run r26), above the 61 ps that the specification's
-  estimate gives for one ``INVx1`` at 20 um (the specification
-  (doc/plan.rst), Spare cells), because of its five loads. The five bits
-  keep +407.6 ps of setup at SS. A change that needs more than a cluster's
-  cells takes the next clusters, up to 21 um away.
+  and after routing on release 1.2 they lay between 58.3 and 15.1 ps before
+  it at SS (run r24). Release 1.3 was not measured so.
 - The SLVT share and the accumulator loop move with the repairs' course
-  (runs r22 and r23), so another netlist or placement can move them again.
-  Of the 1,053 SLVT cells more than release 1.0.1 had, 544 come from
-  synthesis and placement.
-- The sign-off rtl check proves the next states of 16,586 of 17,788
-  registers and leaves the rest to 20,000 random cycles. The project's
-  equivalence check (``make checks``) proves the whole final netlist equal to
-  the RTL with ``scan_en`` held at 0.
-- The clock-tree slew at SS reaches 61.9 ps (run r24). Only TT is held to
-  60 ps.
-- The register clock gates were measured on the workload only (run r21),
-  and the 6,513 registers without a gate, which draw most of the register
-  power, were not examined for enables.
+  (runs r22, r23 and r30), so another netlist or placement can move them
+  again. The accumulator loop reads +41.1 ps at SS in release 1.3.
+- The sign-off rtl check proves the next states of most registers and
+  leaves 1,197 of 54,757 compare points to 20,000 random cycles. The
+  project's equivalence check (``make checks``) proves the whole final
+  netlist equal to the RTL with ``scan_en`` held at 0.
 - Synthesis still warns that the read of ``buffer_open`` in the frame
   sequencer could pass its end. An assertion at the read checks that
   ``window_lane`` stays below ``LANES``.
-- No LVS has been run on the LVS netlist of the hand-off
-  (``helicon_bf_lvs.v``). The sign-off lvs check compares the layout with
-  the database.
 - ``check_flat_timing`` lets through the outputs whose net reaches no other
   pin, which have no parasitics.
-- Two mutants survive. They change no output, by a SAT proof of the adder
-  and the packing logic and by k-induction on a miter of the output stage
-  (``make mutant-proofs``), which models the clock gate as an enable and
-  holds ``scan_en`` at 0.
-- The change's two layout faults are caught by the frozen check's
-  ``base_layers`` item, because the sign-off command takes no goal as a
-  fault's catcher. No fault run checks that the goals ``cells_added`` and
-  ``cells_resized`` fail, although the fault copies' frozen check reads 1
-  for each of them (run r29).
-- The new cell's fault takes the first free run of fillers three cells
-  wide in the spare's row, 72 um from the spare, so it does not model a
-  change that a router would place beside the spare.
-- No fault plants a change that reroutes more nets than the change's goal
-  of 14 allows, or that breaks the power goal.
+- The whole sign-off run of run r30 could not copy the project for its
+  faults, because the disk filled up. The release run that followed ran
+  them (Release 1.3, Sign-off run).
+- The sign-off command takes no goal as a fault's catcher, so a metal-only
+  change's layout faults name the frozen check's item that they break
+  (doc/metal_changes.rst).
+- A release run of releases 1.2.1 and earlier needs the lock of its own
+  time beside the checkout (Building an older release).
 
 Continuous integration
 ----------------------
@@ -534,7 +662,8 @@ generated RTL (seed table, schedules, solver program), ``signoff run --only
 lock,design,bench`` with coverage and mutants, the proofs of the surviving
 mutants, the workload at ``LANES = 1`` and 3, the flow at full size through
 detailed routing and the fast-corner hold repair, ``signoff run --early`` on
-the placed layout, the floorplan and scan check, the sign-off command's
+the placed layout, the floorplan and scan check, the gating check on the
+synthesized netlist, the sign-off command's
 constraint, macro, supply, routing and slack checks on the final layout, and
 the equivalence proof of its netlist.
 
@@ -548,8 +677,9 @@ lane    threads  steps
 layout  8        synthesis through placement, then the clock tree, routing,
                  hold repair and final layout, then ``make layout-signoff``
                  (the sign-off command's checks of the final layout)
-early   3        ``make early`` and ``make check-layout`` once the layout is
-                 placed, then ``make check_equiv`` once it is final
+early   3        ``make early``, ``make check-layout`` and ``make
+                 check_gating`` once the layout is placed, then ``make
+                 check_equiv`` once it is final
 bench   2        ``make model-test``, ``make check-generated``, ``make bench``
                  and ``make mutants``
 proofs  2        ``make mutant-proofs`` and ``make lanes-regression``
@@ -598,22 +728,21 @@ target                      what it does
                             (``make layout-signoff``) and the equivalence proof
 ``make checks``             the project's own checks on the final layout and
                             the hand-off views
-``make signoff``            release 1.2's flow, sign-off run and checks, then
-                            release 1.2.1's ECO, sign-off run and checks
-``make release``            the release runs of both configurations, after
-                            ``make signoff``
-``make record``             doc/signoff_record.rst from release 1.2's release
-                            run
-``make eco-record``         doc/signoff_record_eco.rst from release 1.2.1's
-                            release run
+``make signoff``            the flow, the whole sign-off run and ``make
+                            checks``
+``make release``            the release run, after ``make signoff``
+``make record``             doc/signoff_record.rst from the release run
+``make check_gating``       every enabled bank of 3 or more registers gated,
+                            on the synthesized netlist
+``make check_lvs_netlist``  the hand-off's LVS netlist against the final
+                            layout
+``make reference``          the port reference register of each mode on the
+                            routed layout
 ``make gate-duty``          the register clock gates' duty on the workload
 ``make stage-duty``         every clock gate's open share and the ungated
                             pipeline groups' load share on the workload, with
                             the register clock power of each (needs ``make
                             synth``)
-``make eco-layout``         the loading factor change as a metal-only ECO on
-                            the release 1.2 layout (eco/README.rst lists the
-                            other ECO targets)
 ==========================  ==================================================
 
 Each stage of the flow is rebuilt only when the content of its inputs

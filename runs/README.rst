@@ -236,6 +236,24 @@ The records below the table give the cause and the fix of each.
      - 0
      - 0 router, 0 deck
      - 15,351
+   * - r29 releases 1.2 and 1.2.1 against the renewed lock
+     - 9bf132b
+     - GDS, ECO, both whole and release sign-off runs, checks
+     - +21.8 (SS)
+     - 0
+     - +7.0 (1.2), +7.5 (1.2.1), FF
+     - 0
+     - 0 router, 0 deck
+     - 15,351
+   * - r30 release 1.3 from a clean checkout
+     - 1d5ea1e
+     - GDS, whole and release sign-off runs, checks, DRC seeds
+     - +25.8 (SS)
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 15,498
 
 Records
 -------
@@ -287,3 +305,5 @@ Records
 - r29_release_1_2_1_signed.rst: releases 1.2 and 1.2.1 from one clean
   checkout against the renewed lock, with the change's own faults, both
   ``SIGNOFF PASS`` with ``--release``.
+- r30_release_1_3.rst: release 1.3 from one clean checkout, with the
+  figures recorded, the release run, and DRC seeds over its windows.
