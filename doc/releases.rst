@@ -707,6 +707,10 @@ afb42e3  28.6 minutes  with the ECO stage, beside three DRC runs of run r25
 98be6ff  28.6 minutes  with release 1.2.1 chained after 1.2, on an idle machine
 fde6ae4  22.9 minutes  with the copy's lock and the change's faults, through
                        ``.ci/run`` with an empty home folder, on an idle machine
+aa8816a  30.2 minutes  release 1.3, through ``.ci/run`` with an empty home folder,
+                       on an idle machine: the route step 9.9 minutes with the
+                       port reference step, ``make mutant-proofs`` 9.6 minutes
+                       with the adder's proof, the layout checks 19.6 minutes
 =======  ============  ==========================================================
 
 A run of the same lanes while other runs loaded the machine more (load
