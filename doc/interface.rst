@@ -98,9 +98,9 @@ An output is transferred at a rising edge at which ``out_valid`` and
 bits 31:0 and the imaginary part in bits 63:32, both FP32. Once
 ``out_valid`` is high it stays high, with ``out_data`` unchanged, until the
 output is taken, except when reset intervenes. ``out_ready`` may stay low as
-long as you wish: the block holds up to four results, then stops starting
-solver programs, then stops starting frames, and its FIFO fills and lowers
-``in_ready``. No input beat or result is lost, and the outputs are the same
+long as you wish: the block holds up to four results, the one in
+``out_data`` included, then stops starting solver programs, then stops
+starting frames, and its FIFO fills and lowers ``in_ready``. No input beat or result is lost, and the outputs are the same
 bit for bit as without the stall.
 
 Throughput and latency
@@ -111,9 +111,11 @@ output every 128 cycles. A window's latency is counted from the rising edge
 at which the last beat of the sample that completes it is accepted (into the
 input port register) to the rising edge at which its result is loaded into
 the ``out_data`` register, where it is visible with ``out_valid`` high. With
-input at or below one sample every 128 cycles and ``out_ready`` high, the
-latency is the same for every window and at most 640 cycles (five output
-intervals).
+input at or below one sample every 128 cycles (the last beats of consecutive
+samples at least 128 cycles apart) and ``out_ready`` high, the latency is the
+same for every window and at most 640 cycles (five output intervals), once
+no earlier sample waits in the FIFO. A backlog left by an output stall adds
+its frames to the latency until slower input drains it.
 
 Reset
 -----
@@ -130,11 +132,12 @@ units, which only open their stages' clock gates, are not reset and drain
 within 10 cycles of the reset.
 
 While the block is in reset ``in_ready`` and ``out_valid`` are low, from the
-first cycle of its internal reset to the last. A beat accepted in the two
-cycles between ``rst_n`` falling and the internal reset, and every output
-not yet taken, are discarded. After ``rst_n`` rises, ``in_ready`` rises
-three to four cycles later, and the first beat after it starts the first
-line. A beat offered in the first cycle after reset ends waits for
+first cycle of its internal reset to the last. ``in_ready`` stays high
+through the third rising edge that samples ``rst_n`` low, so up to three
+beats are accepted after ``rst_n`` falls, and all of them are discarded, as
+is every output not yet taken. ``in_ready`` is high again from the third
+rising edge that samples ``rst_n`` high, and the first beat after it starts
+the first line. A beat offered in the first cycle after reset ends waits for
 ``in_ready`` like any other.
 
 Where requests meet

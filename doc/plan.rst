@@ -228,7 +228,10 @@ A pivot ``d_j`` that is +0, -0 or negative is replaced by ``2^-126`` before
 its reciprocal square root, so a singular window (silence with ``eps = 0``)
 gives a defined output. A NaN pivot stays NaN. The reciprocal of infinity is
 zero. A window of rank one with ``eps = 0`` can still overflow in the
-substitutions, and its output is then NaN, as the model gives it.
+substitutions, and its output is then NaN, as the model gives it. Below
+about ``2^-16`` a window of nearly rank one can give an output far from the
+minimum-variance result, and below about ``2^-20`` a NaN, as the model gives
+it.
 
 Units
 -----
@@ -411,7 +414,9 @@ In the program's last 8 cycles it copies ``w'`` and the subarray sums (16
 words, two a cycle) and ``r`` into its own buffer. It then forms the weights
 and the output with one FP32 multiplier and one adder in the order of the
 section on output, in at most 60 cycles, and sends ``z`` through a
-four-entry output buffer to the ``out_data`` register.
+four-entry output buffer to the ``out_data`` register. The count of four
+includes the result in ``out_data`` until it is taken: a result counts from
+its program's start, and no program starts while four are counted.
 
 Memories
 ~~~~~~~~
@@ -516,10 +521,13 @@ total, against the limit of 640                          at most 456
 =======================================================  ====================
 
 At ``LANES = 3`` the same steps give at most 414 cycles against 430. With
-input at or below one sample per frame and ``out_ready`` high, every window
-has the same latency, which lets the scanner align each line by a fixed
-offset. Faster input waits in the FIFO, and a low ``out_ready`` stalls the
-pipeline from the back.
+input at or below one sample per frame (the last beats of consecutive
+samples at least a frame apart) and ``out_ready`` high, every window has the
+same latency once no earlier sample waits in the FIFO, which lets the
+scanner align each line by a fixed offset. Faster input waits in the FIFO,
+and a low ``out_ready`` stalls the pipeline from the back. A backlog left by
+an output stall adds its frames to the latency until slower input drains
+it.
 
 A buffer is free again ``F + 20 + P + 8`` cycles after its frame started,
 for a program of ``P`` cycles, and is needed again ``2 * LANES * F + 25``
