@@ -139,14 +139,14 @@ Clock and reset
 gives its registers these mean arrivals after the ``clk`` pin, which is the
 latency that your tree should allow for at the pin. They are timed on the
 final layout with each corner's SPEF and without a driving cell on ``clk``,
-as the timing models are written (release 1.1, run r20):
+as the timing models are written (release 1.3, run r31):
 
 ======  ===================  ===================
 corner  mean clock arrival   registers
 ======  ===================  ===================
-SS      224.6 ps             211.4 to 243.7 ps
-TT      170.1 ps             159.2 to 183.0 ps
-FF      139.3 ps             129.9 to 149.1 ps
+SS      269.1 ps             252.7 to 293.1 ps
+TT      200.7 ps             186.7 to 217.2 ps
+FF      161.8 ps             149.0 to 174.9 ps
 ======  ===================  ===================
 
 The port budgets count from that mean arrival. An input of the input stream
@@ -155,8 +155,9 @@ registers, and one of the output stream (``out_ready``) no later than
 450 ps. The outputs leave 360 ps (``in_ready``) and 450 ps (``out_valid``,
 ``out_data``) of the period to the chip's path to its capturing register. No
 input may change before the clock edge at the block's registers (minimum
-input delay 0). The registers at the ports are clocked within 10 ps of the
-mean arrival.
+input delay 0). The registers at the ports are clocked within 15.8 ps of the
+mean arrival at SS, 10.5 ps at TT and 8.2 ps at FF, timed the same way in
+the same run. Release 1.3's sign-off gives 15.1 ps (run r30).
 
 Hold inside the block is repaired to a margin of 10 ps at every corner,
 because flat timing of a chip has read hold inside a block 4 to 6 ps worse

@@ -254,6 +254,15 @@ The records below the table give the cause and the fix of each.
      - 0
      - 0 router, 0 deck
      - 15,498
+   * - r31 clock arrivals of release 1.3 for the integration notes
+     - 2813851
+     - hand-off views, clock arrivals at each corner
+     - +13.1 (SS, the flow's timing)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - not run
+     - 15,498
 
 Records
 -------
@@ -307,3 +316,5 @@ Records
   ``SIGNOFF PASS`` with ``--release``.
 - r30_release_1_3.rst: release 1.3 from one clean checkout, with the
   figures recorded, the release run, and DRC seeds over its windows.
+- r31_clock_figures_1_3.rst: release 1.3's layout rebuilt, and its clock
+  arrivals timed one corner a session for the integration notes.
