@@ -5,8 +5,10 @@ A metal-only change alters the block's logic after tape-out with the spare
 cells that every layout carries, so that the base layers and the upper metal
 of the mask set can be reused. Release 1.2.1 was such a change on the
 release 1.2 layout. Its scripts, patches and sign-off configuration stay in
-the history at its release commit (f4e88b1), and doc/releases.rst says how
-to build it. This guide gives what the next change on this block needs.
+the tree (eco/, flow/eco_change.tcl, signoff/helicon_bf_eco.toml and the
+faults ``tests/faults/eco_*``), outside the build and CI. They run at its
+release commit (f4e88b1), and doc/releases.rst says how to build it. This
+guide gives what the next change on this block needs.
 
 Spares
 ------
@@ -100,5 +102,5 @@ patches, and the copy's lock must be built from locked material alone: the
 tree's copies of the locked files with the locked test patches applied to
 them and to nothing else. A patch that changes another bench or case file
 then fails the copy's lock check. Once the change is folded into the design
-for the next full mask set, the patches leave the tree and the lock holds
-the bench and cases in their patched form.
+for the next full mask set, the lock holds the bench and cases in their
+patched form, and the patches stay in the tree outside the build.

@@ -182,8 +182,8 @@ rule stay as they were. The new ``eps`` case covers each class of ``eps``
 and damaged beats at line boundaries and between the beats of a line's first
 sample, and 17 of the 39 outputs of the ``range`` case change. The design
 review has the change's review cases (doc/design_review.rst, Review of the
-damaged loading factor change), and eco/README.rst at the release commit
-describes the patch, the ECO plan and the sign-off configuration.
+damaged loading factor change), and eco/README.rst describes the patch, the
+ECO plan and the sign-off configuration, which run at the release commit.
 doc/metal_changes.rst keeps what the next such change needs.
 
 Release 1.2 is treated as taped out, so the change is made in the metal
