@@ -18,9 +18,9 @@ set_timing_derate -late 1.10 -cell_delay $memories
 # signoff's procedures for budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 
-# The flow's last hold repair names in port_reference_pin the register that sign-off's own timer
-# picks on the routed layout, because the repair's extraction puts the registers near the mean in
-# another order.
+# The flow's last hold repair and the hand-off views name in port_reference_pin the register that
+# sign-off's own timer picks on the routed layout, because their extraction puts the registers
+# near the mean in another order.
 if {[info exists ::port_reference_pin]} {
   proc at_mean_arrival {clock} {
     set_propagated_clock [get_clocks $clock]

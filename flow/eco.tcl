@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # each corner alone. Repair hold with the fast corner alone, and count from the register that the
 # reference step found with sign-off's timer and extraction, because this extraction puts the
 # registers near the mean up to a ps apart from sign-off's and so picks another.
-set file [open $build/reference/port_reference_$mode.txt]
+set file [open $build/reference/route_ff_$mode.txt]
 set port_reference_pin [string trim [read $file]]
 close $file
 if {$port_reference_pin ni [lmap pin [all_registers -clock_pins] { get_full_name $pin }]} {

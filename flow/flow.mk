@@ -24,12 +24,15 @@ place_inputs = flow/place.tcl flow/spares.tcl flow/settings.tcl $(BUILD)/scan/$(
 cts_inputs = flow/cts.tcl flow/settings.tcl $(BUILD)/place/$(DESIGN).odb $(SDC_FILES)
 route_inputs = flow/route.tcl flow/settings.tcl $(BUILD)/cts/$(DESIGN).odb $(SDC_FILES) $(ROUTE_HOOKS)
 reference_inputs = flow/port_reference.tcl flow/settings.tcl $(BUILD)/route/$(DESIGN).def $(SDC_FILES)
-PORT_REFERENCES = $(BUILD)/reference/port_reference_func.txt $(BUILD)/reference/port_reference_shift.txt
+PORT_REFERENCES = $(BUILD)/reference/route_ff_func.txt $(BUILD)/reference/route_ff_shift.txt
 eco_inputs = flow/eco.tcl flow/settings.tcl $(BUILD)/route/$(DESIGN).odb $(SDC_FILES) $(PORT_REFERENCES) $(ECO_HOOKS)
 final_inputs = flow/final.tcl flow/settings.tcl $(BUILD)/eco/$(DESIGN).odb $(SDC_FILES)
 gds_inputs = scripts/merge_gds.py $(BUILD)/final/$(DESIGN).def
 timing_inputs = flow/timing.tcl flow/settings.tcl $(BUILD)/final/$(DESIGN).odb $(SDC_FILES)
-handoff_inputs = flow/handoff.tcl flow/abstract.tcl flow/settings.tcl $(BUILD)/final/$(DESIGN).odb $(SDC_FILES)
+final_reference_inputs = flow/port_reference.tcl flow/settings.tcl $(BUILD)/final/$(DESIGN).def $(SDC_FILES)
+VIEW_REFERENCES = $(BUILD)/reference/final_tt_func.txt $(BUILD)/reference/final_tt_shift.txt
+handoff_inputs = flow/handoff.tcl flow/abstract.tcl flow/settings.tcl $(BUILD)/final/$(DESIGN).odb $(SDC_FILES) \
+  $(VIEW_REFERENCES)
 
 .PHONY: synth floorplan pdn scan place cts route reference eco final gds timing handoff image check_floorplan FORCE
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -48,11 +51,12 @@ handoff: $(BUILD)/handoff/$(DESIGN).lef $(BUILD)/final/$(DESIGN).gds $(BUILD)/ti
   $(BUILD)/handoff/lvs_netlist.log
 
 # Keep the hashes and checkpoints, which make would otherwise delete as intermediate files.
-.PRECIOUS: $(BUILD)/%.inputs $(BUILD)/%/$(DESIGN).odb $(BUILD)/reference/port_reference_%.txt
+.PRECIOUS: $(BUILD)/%.inputs $(BUILD)/%/$(DESIGN).odb $(BUILD)/reference/route_ff_%.txt \
+  $(BUILD)/reference/final_tt_%.txt
 
 # Write the hashes of a stage's inputs, touching the file only when they differ. A static
 # pattern keeps make from refusing chains that pass two stages' hashes.
-STAGES = synth floorplan pdn scan place cts route reference eco final gds timing handoff
+STAGES = synth floorplan pdn scan place cts route reference eco final gds timing final_reference handoff
 .SECONDEXPANSION:
 $(patsubst %,$(BUILD)/%.inputs,$(STAGES)): $(BUILD)/%.inputs: FORCE $$($$*_inputs)
 	@mkdir -p $(BUILD)
@@ -67,12 +71,18 @@ $(BUILD)/%/$(DESIGN).png: $(BUILD)/%/$(DESIGN).odb scripts/layout_image.tcl
 	convert $@.full.png -stroke white -fill none -strokewidth 2 -draw "$$(cat $@.full.png.mvg)" -colors 64 -strip $@
 	rm $@.full.png $@.full.png.mvg
 
-# The register that sign-off's timer and extraction take as the port reference on the routed
-# layout at FF, for each mode. The two sessions can run side by side.
-$(BUILD)/reference/port_reference_%.txt: $(BUILD)/reference.inputs
+# The register that sign-off's timer and extraction take as the port reference in each mode, on
+# the routed layout at FF for the last hold repair, and on the final layout at TT for the
+# hand-off's constraints. The sessions of one stage can run side by side.
+$(BUILD)/reference/route_ff_%.txt: $(BUILD)/reference.inputs
 	@mkdir -p $(BUILD)/reference
-	REFERENCE_MODE=$* THREADS=$(PNR_THREADS) openroad -threads $(PNR_THREADS) -no_splash -exit \
-	  flow/port_reference.tcl 2>&1 | tee $(BUILD)/reference/port_reference_$*.log
+	REFERENCE_MODE=$* REFERENCE_CORNER=FF REFERENCE_STAGE=route THREADS=$(PNR_THREADS) \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/port_reference.tcl 2>&1 | tee $(BUILD)/reference/route_ff_$*.log
+
+$(BUILD)/reference/final_tt_%.txt: $(BUILD)/final_reference.inputs
+	@mkdir -p $(BUILD)/reference
+	REFERENCE_MODE=$* REFERENCE_CORNER=TT REFERENCE_STAGE=final THREADS=$(PNR_THREADS) \
+	  openroad -threads $(PNR_THREADS) -no_splash -exit flow/port_reference.tcl 2>&1 | tee $(BUILD)/reference/final_tt_$*.log
 
 # floorplan targets, held against the placed design and its scan chains
 check_floorplan: $(BUILD)/place/$(DESIGN).odb

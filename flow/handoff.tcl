@@ -34,22 +34,44 @@ proc copy_without_drivers {path folder} {
   return $copy
 }
 
-# The views are written without the ports' driving cells, because a timing model counts the
-# clock port's driver into every arc and hides hold at the chip level.
-set sdc_folder $out/sdc_$corner
-file mkdir $sdc_folder
-set ::clock_tree_built 1
-read_sdc [copy_without_drivers constraints/${design}_$mode.sdc $sdc_folder]
+# wires of this corner
 define_process_corner -ext_model_index 0 $extraction_rules
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out/${design}_$process.spef
 read_spef $out/${design}_$process.spef
+
+# The port budgets count from the register that sign-off's timer picks at TT on the final layout,
+# which the reference step found, because this session's extraction can rank another register
+# nearest the mean. The views are written without the ports' driving cells, because a timing
+# model counts the clock port's driver into every arc and hides hold at the chip level. Read the
+# wires again after the constraints, since the timer keeps the wire models made while reading.
+set file [open $build/reference/final_tt_$mode.txt]
+set port_reference_pin [string trim [read $file]]
+close $file
+if {$port_reference_pin ni [lmap pin [all_registers -clock_pins] { get_full_name $pin }]} {
+  error "handoff: the port reference $port_reference_pin is no register clock pin of the layout"
+}
+set sdc_folder $out/sdc_$corner
+file mkdir $sdc_folder
+set ::clock_tree_built 1
+read_sdc [copy_without_drivers constraints/${design}_$mode.sdc $sdc_folder]
+read_spef $out/${design}_$process.spef
 puts [format "handoff: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
+
+# Write the mode's constraints, and check that every port budget counts from the reference.
+proc write_constraints {path} {
+  global port_reference_pin
+  write_sdc -map_hpins $path
+  set pins [lsort -unique [reference_pins $path]]
+  if {$pins ne [list $port_reference_pin]} {
+    error "handoff: the port budgets in $path count from $pins, not from $port_reference_pin alone"
+  }
+  puts "handoff: wrote $path, its port budgets count from $port_reference_pin"
+}
 
 # shift mode gives only its constraints
 if {$mode ne "func"} {
-  write_sdc -map_hpins $out/${design}_$mode.sdc
-  puts "handoff: wrote $out/${design}_$mode.sdc"
+  write_constraints $out/${design}_$mode.sdc
   exit
 }
 
@@ -106,7 +128,7 @@ write_verilog -remove_cells [dict keys $physical_only] $out/$design.v
 write_verilog -include_pwr_gnd $out/${design}_lvs.v
 puts "handoff: wrote $out/$design.v and, with every cell and the supplies, $out/${design}_lvs.v"
 file copy -force $build/final/scan_chains.tsv $out/scan_chains.tsv
-write_sdc -map_hpins $out/${design}_func.sdc
+write_constraints $out/${design}_func.sdc
 
 # abstract, with the clock port marked and the mirror about the x axis that the integration
 # notes allow
