@@ -279,8 +279,9 @@ size_tree_buffers "memory branches hung"
 global_connect
 detailed_placement
 
-# Read the constraints again now that the tree is built, so that the port budgets count from
-# the mean register arrival.
+# Read the constraints again now that the tree is built and its wires estimated, so that the
+# port budgets count from the register nearest the mean arrival.
+estimate_parasitics -placement
 read_sdc $func_sdc
 estimate_parasitics -placement
 report_clock_tree cts-built [dict keys $corner_process]

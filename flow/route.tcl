@@ -4,10 +4,16 @@ source flow/settings.tcl
 read_stage cts $corner_process
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set ::clock_tree_built 1
-read_sdc $func_sdc
 set_dont_use $dont_use
 set_wire_rc -clock -layer $clock_wire_layer
+
+# Read the constraints on the tree's estimated wires, because the port budgets count from the
+# register nearest the mean arrival as the timer sees it then. They are read once, since the
+# timer can't safely replace an input delay that has a reference pin, so the repairs below count
+# from that register. The last hold repair counts from the one that sign-off picks.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 file mkdir $build/route
