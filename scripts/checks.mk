@@ -31,11 +31,11 @@ CELL_MODELS = $(CHECKS_BUILD)/cells/cells.f
 
 .PHONY: checks check_vt_share check_utilization check_accumulator_slack check_clock_slew \
         check_scan_shift check_reset check_equiv layout_netlist check_lef_tracks check_liberty_ports \
-        check_flat_timing check_spares check_gating check_lvs_netlist
+        check_flat_timing check_spares check_gating check_lvs_netlist check_port_reference
 
 checks: check_vt_share check_utilization check_accumulator_slack check_clock_slew \
         check_scan_shift check_reset check_equiv check_lef_tracks check_liberty_ports check_flat_timing \
-        check_spares check_gating check_lvs_netlist
+        check_spares check_gating check_lvs_netlist check_port_reference
 
 check_vt_share:
 	$(PYTHON) scripts/check_vt_share.py $(LAYOUT_DEF)
@@ -64,6 +64,13 @@ check_gating:
 # the hand-off's LVS netlist against the layout under check
 check_lvs_netlist:
 	$(LVS_NETLIST_CHECK) $(LAYOUT_DEF) $(HANDOFF)/$(DESIGN)_lvs.v
+
+# The register that each hand-off constraint file counts the port budgets from, against the one
+# that sign-off's timing picked at TT in the whole sign-off run
+SIGNOFF_TIMING ?= $(REPORTS)/signoff/timing
+
+check_port_reference:
+	$(PYTHON) scripts/check_port_reference.py $(HANDOFF) $(SIGNOFF_TIMING)
 
 check_accumulator_slack:
 	$(timing_command_given)
