@@ -2,20 +2,20 @@ name,figure,value
 helicon_bf,bench_cycles,33492
 helicon_bf,bench_output_interval_cycles,128
 helicon_bf,bench_window_latency_cycles,432
-helicon_bf,cell_area_um2,15497.9
+helicon_bf,cell_area_um2,15495.3
 helicon_bf,core_area_um2,27209.8
 helicon_bf,die_area_um2,28695.3
 helicon_bf,excepted_endpoints,4
 helicon_bf,exceptions,6
-helicon_bf,hold_slack_ns,0.010797
+helicon_bf,hold_slack_ns,0.011916
 helicon_bf,latency_over_five_intervals_cycles,-208
 helicon_bf,max_delays_ns,0.8928
 helicon_bf,period_ns,0.8928
-helicon_bf,power_mw,73.2038
-helicon_bf,setup_slack_ns,0.025791
+helicon_bf,power_mw,73.2121
+helicon_bf,setup_slack_ns,0.025091
 helicon_bf,synth_cells,81743
 helicon_bf,timed_endpoints,72147
-helicon_bf,wire_length_um,522811
+helicon_bf,wire_length_um,522618
 helicon_bf_eco,bench_cycles,33492
 helicon_bf_eco,bench_output_interval_cycles,128
 helicon_bf_eco,bench_window_latency_cycles,432
