@@ -263,6 +263,15 @@ The records below the table give the cause and the fix of each.
      - 0
      - not run
      - 15,498
+   * - r32 release 1.3.1, port references picked on wires
+     - 0d9bc35
+     - GDS, whole and release sign-off runs, checks, DRC seeds
+     - +25.1 (SS)
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0 router, 0 deck
+     - 15,495
 
 Records
 -------
@@ -318,3 +327,6 @@ Records
   figures recorded, the release run, and DRC seeds over its windows.
 - r31_clock_figures_1_3.rst: release 1.3's layout rebuilt, and its clock
   arrivals timed one corner a session for the integration notes.
+- r32_release_1_3_1.rst: release 1.3.1 from one clean checkout, with the
+  hand-off's and the routing stage's port references picked on wires, the
+  release run, DRC seeds and the clock arrivals of its layout.

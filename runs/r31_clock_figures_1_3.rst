@@ -41,4 +41,4 @@ those in the fan-out of the inputs and the fan-in of the outputs, 239 of
 
 Against release 1.1 (run r20: 224.6, 170.1 and 139.3 ps) the mean arrival
 is 44.5 ps later at SS, 30.6 ps at TT and 22.5 ps at FF. The integration
-notes (Clock and reset) give these figures.
+notes (Clock and reset) now give release 1.3.1's figures, from run r32.
