@@ -55,10 +55,12 @@ allows the MX orientation below.
 The SDC files are the constraints of the block as the timing models were
 written from them, that is without ``set_driving_cell`` on the inputs, and
 with the port budgets referred to the register clock pin nearest the mean
-clock arrival at TT. Your own drivers replace the block's assumption of a
-``BUFx2`` when you time the instance in place.
+clock arrival at TT, as sign-off's timing picks it on the final layout with
+the block's own drivers. ``make check_port_reference`` holds both files to
+that pick. Your own drivers replace the block's assumption of a ``BUFx2``
+when you time the instance in place.
 
-Three checks of the views run in ``make checks``. The first reads the LEF as a
+Three more checks of the views run in ``make checks``. The first reads the LEF as a
 router would. It finds every M7 track of the chip's one-in-three pattern free
 of pins and obstructions over the whole block, every layer a routing or cut
 layer, and every signal pin on the die edge with its way in clear of
@@ -139,14 +141,14 @@ Clock and reset
 gives its registers these mean arrivals after the ``clk`` pin, which is the
 latency that your tree should allow for at the pin. They are timed on the
 final layout with each corner's SPEF and without a driving cell on ``clk``,
-as the timing models are written (release 1.3, run r31):
+as the timing models are written (release 1.3.1, run r32):
 
 ======  ===================  ===================
 corner  mean clock arrival   registers
 ======  ===================  ===================
-SS      269.1 ps             252.7 to 293.1 ps
-TT      200.7 ps             186.7 to 217.2 ps
-FF      161.8 ps             149.0 to 174.9 ps
+SS      269.0 ps             252.8 to 290.2 ps
+TT      200.7 ps             186.8 to 215.5 ps
+FF      161.8 ps             149.2 to 175.2 ps
 ======  ===================  ===================
 
 The port budgets count from that mean arrival. An input of the input stream
@@ -155,9 +157,9 @@ registers, and one of the output stream (``out_ready``) no later than
 450 ps. The outputs leave 360 ps (``in_ready``) and 450 ps (``out_valid``,
 ``out_data``) of the period to the chip's path to its capturing register. No
 input may change before the clock edge at the block's registers (minimum
-input delay 0). The registers at the ports are clocked within 15.8 ps of the
-mean arrival at SS, 10.5 ps at TT and 8.2 ps at FF, timed the same way in
-the same run. Release 1.3's sign-off gives 15.1 ps (run r30).
+input delay 0). The registers at the ports are clocked within 13.4 ps of the
+mean arrival at SS, 9.0 ps at TT and 8.5 ps at FF, timed the same way in
+the same run. Release 1.3.1's sign-off gives 12.5 ps.
 
 Hold inside the block is repaired to a margin of 10 ps at every corner,
 because flat timing of a chip has read hold inside a block 4 to 6 ps worse

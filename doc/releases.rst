@@ -12,6 +12,7 @@ the run records under runs/ give the details.
 =======  ===============  ============  ===============  ====================
 release  release commit   built from    sign-off runs    verdict
 =======  ===============  ============  ===============  ====================
+1.3.1    0100d74          0d9bc35       r32              SIGNOFF PASS
 1.3      4298e9e          1d5ea1e       r30              SIGNOFF PASS
 1.2.1    f4e88b1          9bf132b       r26 to r29       SIGNOFF PASS
 1.2      a20b99a          8c82925       r24, r28, r29    SIGNOFF PASS
@@ -49,6 +50,78 @@ in place and no patch, so a release run of an older commit must be given
 the lock of its own time beside the checkout, or its lock check fails on
 the bench files that the change altered.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 has release 1.3's RTL, floorplan and clock gates. Its flow
+picks the port reference register on wires, in the routing stage and for
+the hand-off's constraints, and its layout is new.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.3's hand-off SDC files counted the port budgets from a register
+  picked before the hand-off session had read any wire. At TT, sign-off's
+  timing picks another one on the same layout (run r32, Cause). A
+  reference step now reads the final layout at TT as sign-off does, and
+  each hand-off session reads its wires before and after the constraints
+  and names that register. ``make check_port_reference`` compares the
+  register of each delivered SDC with sign-off's pick at TT in the whole
+  sign-off run. It failed on release 1.3's hand-off in both modes and
+  passes on release 1.3.1's.
+- The routing stage read the constraints before any wire, when the tree's
+  mean arrival read 208.7 ps at SS against 301.5 ps on the global routes.
+  It now reads them once, on the tree's estimated wires, and its repairs
+  count from that register. The clock-tree stage estimates its wires
+  before it reads them again, which left its result as it was.
+
+Building
+~~~~~~~~
+
+Clone the repository, link ``build/`` to an empty folder under /var/cache,
+check out commit 0d9bc35 and run ``make signoff SIGNOFF_FLAGS=--record``,
+commit ``runs/signoff.csv`` there (which gives 0100d74), and run ``make
+release`` on the same build. ``make handoff`` alone builds the layout and
+the hand-off views, in 9 minutes on 8 threads.
+
+Sign-off run
+~~~~~~~~~~~~
+
+Run r32 built release 1.3.1 from a clean clone of 0d9bc35 with an empty
+build folder (runs/r32_release_1_3_1.rst). ``make signoff`` took 44
+minutes. Its whole sign-off run passed 29 checks and recorded 17 figures,
+and ``make checks`` passed, the new check included. The figures were
+committed as 0100d74, and ``make release`` on the same build ended in
+``SIGNOFF PASS`` with the lock compared, in 35 minutes: 30 checks passed,
+lock 3 of 3, goals 4 of 4, faults 8 of 8 and record 19 of 19.
+
+Figures
+~~~~~~~
+
+Slacks are the worst of both modes. The "checks" rows come from ``make
+checks`` in the same build. Figures that do not appear here are release
+1.3's.
+
+=============================  =====================  ===============================  ===============================
+figure                         limit                  release 1.3 (r30, 4298e9e)       release 1.3.1 (r32, 0100d74)
+=============================  =====================  ===============================  ===============================
+setup, both modes, 3 corners   no negative slack      +25.8 ps (func, SS)              +25.1 ps (func, SS)
+hold, both modes, 3 corners    no negative slack      +10.8 ps (FF), 10 ps aimed       +11.9 ps (FF), 10 ps aimed
+clock slew at TT               60 ps                  38.4 ps at the registers         38.6 ps at the registers
+port-register skew             44.6 ps                15.1 ps                          12.5 ps
+hand-off SDC reference         sign-off's TT pick     another register (r32, Cause)    sign-off's pick (checks)
+utilization routed             (no limit)             71.1%                            71.1%
+SLVT share                     35% (own check)        16.0% of 101,272 (checks)        16.0% (checks)
+accumulator loop slack         (own check)            +41.1 ps at SS (checks)          +43.4 ps at SS (checks)
+mutants                        85% of all, 70% ctrl   27 of 30, 20 of 20               27 of 30, 20 of 20
+DRC                            clean                  0 judged markers                 0 judged markers
+DRC windows checked            (no limit)             244 of 308                       244 of 308
+IR drop                        2.5% per rail          VDD 0.78%, VSS 0.78%             VDD 0.78%, VSS 0.78%
+power on the workload at TT    100 mW (limits' goal)  73.2 mW (own goal 85 mW)         73.2 mW (own goal 85 mW)
+LVS netlist against layout     agree (own check)      359,434 cells agree (checks)     359,531 cells agree (checks)
+Liberty against the block      2 ps per port slack    0.58 ps worst (checks)           0.56 ps worst (checks)
+=============================  =====================  ===============================  ===============================
+
 Release 1.3
 -----------
 
@@ -64,9 +137,9 @@ What changed and why
 
 - The loading factor change was folded into the tree (commit 602667e): the
   RTL, model, cases, bench and documents carry it, and the tree matches the
-  renewed lock. Its patches, ECO configuration and patched copy left the
-  tree, and doc/metal_changes.rst keeps what the next metal-only change
-  needs. The model tests and the bench at ``LANES`` = 1, 2 and 3 passed on
+  renewed lock. Its patches, ECO configuration and faults stay in the tree
+  outside the build and CI (eco/README.rst), and doc/metal_changes.rst keeps
+  what the next metal-only change needs. The model tests and the bench at ``LANES`` = 1, 2 and 3 passed on
   the folded tree (11 of 11 runs at each size).
 - Run r21 gave the 6,513 registers without a clock gate 14.57 mW of the
   15.41 mW of register power, and ``make check_gating`` found 20 enabled
@@ -568,13 +641,14 @@ an interval of 256 and 86 cycles with a latency of 558 and 396 (commit
 Weaknesses
 ----------
 
-Nothing is on the pending list. These weaknesses stand for release 1.3.
+Nothing is on the pending list. These weaknesses stand for release 1.3.1.
 Those of releases 1.2 and 1.2.1 are listed here at their release commit
 f4e88b1.
 
 - The DRC deck of a sign-off run checks 62 of the die's 308 windows. On the
-  release 1.3 layout the default draw and seeds 1, 2, 3, 4, 7, 8, 13 and 24 checked 244
-  windows with no judged marker (run r30). No draw made reached these 64
+  release 1.3.1 layout the default draw and seeds 1, 2, 3, 4, 7, 8, 13 and
+  24 checked 244 windows with no judged marker (run r32), the same windows
+  as on release 1.3's (run r30). No draw made reached these 64
   windows (column.row from the south-west corner): 0.0, 1.0, 2.0, 5.0, 6.0, 7.0, 8.0, 9.0, 11.0, 14.0, 16.0, 0.1, 1.1, 2.1, 5.1, 6.1, 7.1, 8.1, 15.1, 16.1, 0.2, 2.2, 5.2, 6.2, 7.2, 8.2, 1.3, 6.3, 7.3, 8.3, 5.4, 7.4, 8.4, 12.4, 11.5, 0.7, 8.7, 14.7, 15.7, 8.8, 13.8, 16.10, 17.10, 1.11, 7.11, 8.11, 15.11, 16.11, 17.11, 21.11, 5.12, 6.12, 7.12, 8.12, 15.12, 16.12, 17.12, 5.13, 6.13, 7.13, 8.13, 10.13, 15.13 and 16.13. Forty-seven
   of them lie at least 10% under macros, and 1.0, 9.0, 11.0, 14.0, 1.1, 1.3, 12.4, 11.5, 0.7, 8.7, 14.7, 15.7, 8.8, 13.8, 1.11, 21.11 and 10.13 are in the
   standard-cell area. The markers in
@@ -599,7 +673,7 @@ f4e88b1.
   more than 18 inputs are decided at a cut near the next state, and "no
   enable" there rests on 6,144 random patterns. A register whose hold it
   cannot decide is listed in its report and fails nothing (none in
-  release 1.3).
+  releases 1.3 and 1.3.1, which share a netlist).
 - 60 enabled registers in 51 banks narrower than 3 keep their hold
   multiplexers, as the specification's width allows.
 - The valid bits inside the arithmetic units (61 flops) are not reset. They
@@ -618,24 +692,32 @@ f4e88b1.
 - The power estimate of the specification counts the registers' clock pins
   alone (about 80 mW), and the sign-off power check read 73.2 mW. The
   project goal of 85 mW follows the estimate.
-- Three mutants survive in run r30: the output stage's case item of
-  ``adder_a``, the packing logic's underflow compare, and the leading bit of
-  the smaller significand in the output stage's adder, new with this
-  release. They change no output, by proofs on miters of the output stage
+- Three mutants survive in runs r30 and r32: the output stage's case item
+  of ``adder_a``, the packing logic's underflow compare, and the leading bit
+  of the smaller significand in the output stage's adder, new with release
+  1.3. They change no output, by proofs on miters of the output stage
   and of the adder (``make mutant-proofs``), which model the clock gate as
   an enable and hold ``scan_en`` at 0. The third proof was added in commit
   a03cb30, after the release commit.
-- The port reference step adds about 7 minutes to a build and two SPEF
-  copies of 157 MB. It relies on the exact ``when`` text of the kit's flop
-  Liberty, and fails when that changes. The route and clock-tree stages and
-  the hand-off's shift constraints still read the constraints before any
-  wire, so the hand-off's shift SDC names a register picked without wires.
+- The port reference steps add four sessions of about 2 minutes each to a
+  build, two of them before the hold repair, and four SPEF copies of
+  157 MB. They rely on the exact ``when`` text of the kit's flop Liberty,
+  and fail when that changes.
+- The routing stage picks its port reference once, on the tree's estimated
+  wires before global routing, because the timer can't safely replace an
+  input delay that has a reference pin. Its repairs on the global routes
+  and on extracted wires count from that register.
+- The last hold repair counts from sign-off's pick at FF on the routed
+  layout before the repair. On the final layout sign-off picks another
+  register at FF (``u_slide.update_im[30]`` against
+  ``g_lane[1].u_solver.u_copy_b.u_read_data.q[15]`` in run r32), since the
+  repair's cells move the mean.
 - The tree aims each memory's clock 25 ps before the mean register arrival,
   and after routing on release 1.2 they lay between 58.3 and 15.1 ps before
-  it at SS (run r24). Release 1.3 was not measured so.
+  it at SS (run r24). Releases 1.3 and 1.3.1 were not measured so.
 - The SLVT share and the accumulator loop move with the repairs' course
-  (runs r22, r23 and r30), so another netlist or placement can move them
-  again. The accumulator loop reads +41.1 ps at SS in release 1.3.
+  (runs r22, r23, r30 and r32), so another netlist or placement can move
+  them again. The accumulator loop reads +43.4 ps at SS in release 1.3.1.
 - The sign-off rtl check proves the next states of most registers and
   leaves 1,197 of 54,757 compare points to 20,000 random cycles. The
   project's equivalence check (``make checks``) proves the whole final
@@ -645,9 +727,6 @@ f4e88b1.
   ``window_lane`` stays below ``LANES``.
 - ``check_flat_timing`` lets through the outputs whose net reaches no other
   pin, which have no parasitics.
-- The whole sign-off run of run r30 could not copy the project for its
-  faults, because the disk filled up. The release run that followed ran
-  them (Release 1.3, Sign-off run).
 - The sign-off command takes no goal as a fault's catcher, so a metal-only
   change's layout faults name the frozen check's item that they break
   (doc/metal_changes.rst).
