@@ -798,35 +798,39 @@ average up to 24) took 38.6 minutes.
 Make targets
 ------------
 
-==========================  ==================================================
-target                      what it does
-==========================  ==================================================
-``make model``              regenerate the test cases and unit vectors
-``make unit``               the unit benches
-``make handoff``            synthesis to GDS, the timing by mode and corner and
-                            the hand-off views
-``make image``              the pictures of the placed and the final layout
-``make mutant-proofs``      the proofs of the surviving mutants
-``make layout-checks``      the sign-off command's checks of the final layout
-                            (``make layout-signoff``) and the equivalence proof
-``make checks``             the project's own checks on the final layout and
-                            the hand-off views
-``make signoff``            the flow, the whole sign-off run and ``make
-                            checks``
-``make release``            the release run, after ``make signoff``
-``make record``             doc/signoff_record.rst from the release run
-``make check_gating``       every enabled bank of 3 or more registers gated,
-                            on the synthesized netlist
-``make check_lvs_netlist``  the hand-off's LVS netlist against the final
-                            layout
-``make reference``          the port reference register of each mode on the
-                            routed layout
-``make gate-duty``          the register clock gates' duty on the workload
-``make stage-duty``         every clock gate's open share and the ungated
-                            pipeline groups' load share on the workload, with
-                            the register clock power of each (needs ``make
-                            synth``)
-==========================  ==================================================
+================================  ==================================================
+target                            what it does
+================================  ==================================================
+``make model``                    regenerate the test cases and unit vectors
+``make unit``                     the unit benches
+``make handoff``                  synthesis to GDS, the timing by mode and corner and
+                                  the hand-off views
+``make image``                    the pictures of the placed and the final layout
+``make mutant-proofs``            the proofs of the surviving mutants
+``make layout-checks``            the sign-off command's checks of the final layout
+                                  (``make layout-signoff``) and the equivalence proof
+``make checks``                   the project's own checks on the final layout and
+                                  the hand-off views
+``make signoff``                  the flow, the whole sign-off run and ``make
+                                  checks``
+``make release``                  the release run, after ``make signoff``
+``make record``                   doc/signoff_record.rst from the release run
+``make check_gating``             every enabled bank of 3 or more registers gated,
+                                  on the synthesized netlist
+``make check_lvs_netlist``        the hand-off's LVS netlist against the final
+                                  layout
+``make reference``                the port reference register of each mode on the
+                                  routed layout at FF, for the last hold repair
+``make check_port_reference``     the register of each hand-off SDC against the one
+                                  that the whole sign-off run's timing picked at TT
+                                  (needs ``make signoff``, or ``SIGNOFF_TIMING``
+                                  naming a timing folder of a sign-off run)
+``make gate-duty``                the register clock gates' duty on the workload
+``make stage-duty``               every clock gate's open share and the ungated
+                                  pipeline groups' load share on the workload, with
+                                  the register clock power of each (needs ``make
+                                  synth``)
+================================  ==================================================
 
 Each stage of the flow is rebuilt only when the content of its inputs
 changes.
