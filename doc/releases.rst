@@ -790,6 +790,11 @@ aa8816a  30.2 minutes  release 1.3, through ``.ci/run`` with an empty home folde
                        on an idle machine: the route step 9.9 minutes with the
                        port reference step, ``make mutant-proofs`` 9.6 minutes
                        with the adder's proof, the layout checks 19.6 minutes
+785dd57  26.1 minutes  release 1.3.1, through ``.ci/run`` with an empty home
+                       folder, on an idle machine: the route step 12.1 minutes
+                       with the port reference step, the sign-off command's
+                       layout checks 12.7 minutes, ``make mutant-proofs``
+                       8.5 minutes
 =======  ============  ==========================================================
 
 A run of the same lanes while other runs loaded the machine more (load
