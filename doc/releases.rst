@@ -712,6 +712,10 @@ f4e88b1.
   register at FF (``u_slide.update_im[30]`` against
   ``g_lane[1].u_solver.u_copy_b.u_read_data.q[15]`` in run r32), since the
   repair's cells move the mean.
+- ``make check_port_reference`` reads sign-off's own record of its pick,
+  the rows ``nearest`` and ``reference`` of ``sta.tsv`` in the timing
+  folder of each mode at TT. It fails when that file or those rows change
+  form, and it needs a sign-off run's timing folder.
 - The tree aims each memory's clock 25 ps before the mean register arrival,
   and after routing on release 1.2 they lay between 58.3 and 15.1 ps before
   it at SS (run r24). Releases 1.3 and 1.3.1 were not measured so.
