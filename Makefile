@@ -16,7 +16,7 @@ include tests/unit/gateduty.mk
 include scripts/checks.mk
 include tests/mutants/mutants.mk
 
-.PHONY: all model model-test generated check-generated unit bench mutants lanes-regression \
+.PHONY: all model model-test generated check-generated unit bench mutants extra-bench lanes-regression \
         early check-layout layout-signoff layout-checks ci signoff release record
 
 all: handoff
@@ -50,6 +50,12 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out $(REPORTS)/mutants -j $(SIGNOFF_JOBS)
+
+# the project's own runs of the bench, the plusargs of the extra bench in $(CONFIG)
+EXTRA_RUNS = test=range,case=long
+
+extra-bench:
+	$(MAKE) --no-print-directory tb TB_RUNS="$(EXTRA_RUNS)"
 
 # workload at the other sizes, outside the sign-off bench
 lanes-regression:

@@ -736,13 +736,26 @@ f4e88b1.
   (doc/metal_changes.rst).
 - A release run of releases 1.2.1 and earlier needs the lock of its own
   time beside the checkout (Building an older release).
+- Of bits 5 to 14 of the line length, only bit 8 is set in a line that a
+  case sends, and that line ends its run. With any of them held at 0 in the
+  configured length, the reference model gives the same outputs on every
+  case (``model/length_bits.py``), so a fault that loses one of them is seen
+  by no run (tests/README.rst, Limits).
+- The project's case ``long``, which catches a length that loses its top
+  bit, runs on the bench as an extra bench of the sign-off configuration.
+  The sign-off command counts it in the coverage and mutants checks but not
+  at a release, and its bench check does not run it. ``make extra-bench``
+  and CI run it. The bench's locked documents
+  (tb/README.rst, tests/cases/README.rst) do not list it, and its plusargs
+  stand in both signoff/helicon_bf.toml and the Makefile.
 
 Continuous integration
 ----------------------
 
 ``make ci`` runs the reference model's self-checks, the checks of the
 generated RTL (seed table, schedules, solver program), ``signoff run --only
-lock,design,bench`` with coverage and mutants, the proofs of the surviving
+lock,design,bench``, the project's own runs of the bench (tests/README.rst),
+coverage and mutants, the proofs of the surviving
 mutants, the workload at ``LANES = 1`` and 3, the flow at full size through
 detailed routing and the fast-corner hold repair, ``signoff run --early`` on
 the placed layout, the floorplan and scan check, the gating check on the
@@ -763,8 +776,8 @@ layout  8        synthesis through placement, then the clock tree, routing,
 early   3        ``make early``, ``make check-layout`` and ``make
                  check_gating`` once the layout is placed, then ``make
                  check_equiv`` once it is final
-bench   2        ``make model-test``, ``make check-generated``, ``make bench``
-                 and ``make mutants``
+bench   2        ``make model-test``, ``make check-generated``, ``make bench``,
+                 ``make extra-bench`` and ``make mutants``
 proofs  2        ``make mutant-proofs`` and ``make lanes-regression``
 ======  =======  ===========================================================
 
@@ -812,6 +825,7 @@ target                            what it does
 ================================  ==================================================
 ``make model``                    regenerate the test cases and unit vectors
 ``make unit``                     the unit benches
+``make extra-bench``              the project's own runs of the bench
 ``make handoff``                  synthesis to GDS, the timing by mode and corner and
                                   the hand-off views
 ``make image``                    the pictures of the placed and the final layout

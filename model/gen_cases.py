@@ -144,6 +144,15 @@ def case_range(rng):
     return stream
 
 
+def case_long(rng):
+    stream = Stream()
+
+    # N of 0x8009 sets the top bit of the length field, so only the line's start is sent
+    stream.config(fp_bits(2.0 ** -6), 2, 0x8009)
+    stream.samples(random_samples(rng, 24))
+    return stream
+
+
 def case_short(rng):
     stream = Stream()
     stream.config(fp_bits(2.0 ** -6), 0, 1)
@@ -354,6 +363,7 @@ CASES = [
     ("reset_a", case_reset_a, 7),
     ("reset_b", case_reset_b, 8),
     ("eps", case_eps, 9),
+    ("long", case_long, 10),
 ]
 
 

@@ -38,7 +38,7 @@ ci:
 	echo "ci: load average $$(cut -d ' ' -f 1-3 /proc/loadavg) at the end"; \
 	$(PYTHON) scripts/ci_summary.py $(CI_LOGS) --start $$start --make-status $$lanes \
 	  --lane layout=place,route,layout-signoff --lane early=early,check-layout,check_gating,check_equiv \
-	  --lane bench=model-test,check-generated,bench,mutants --lane proofs=mutant-proofs,lanes-regression
+	  --lane bench=model-test,check-generated,bench,extra-bench,mutants --lane proofs=mutant-proofs,lanes-regression
 
 ci-lanes: ci-layout-signoff ci-equiv ci-bench ci-proofs
 
@@ -64,11 +64,12 @@ CI_EQUIV_THREADS = EQUIV_THREADS=$(CI_EARLY_THREADS) STA_THREADS=$(CI_EARLY_THRE
 ci-equiv: ci-early ci-layout-route
 	$(call ci_step,early,check_equiv,$(CI_MAKE) check_equiv $(CI_EQUIV_THREADS))
 
-# model, generated RTL, testbench, coverage and mutants
+# model, generated RTL, testbench, the project's own runs of it, coverage and mutants
 ci-bench:
 	$(call ci_step,bench,model-test,$(CI_MAKE) model-test)
 	$(call ci_step,bench,check-generated,$(CI_MAKE) check-generated)
 	$(call ci_step,bench,bench,$(CI_MAKE) bench SIGNOFF_JOBS=$(CI_BENCH_THREADS))
+	$(call ci_step,bench,extra-bench,$(CI_MAKE) extra-bench TB_THREADS=$(CI_BENCH_THREADS))
 	$(call ci_step,bench,mutants,$(CI_MAKE) mutants SIGNOFF_JOBS=$(CI_BENCH_THREADS))
 
 # proofs of the surviving mutants and the workload at the other sizes

@@ -33,6 +33,12 @@ modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+# The project's own case on the bench: a line length with the top bit of its field set
+[[extra_bench]]
+top = "helicon_bf_tb"
+files = ["tb/helicon_bf_tb.sv"]
+plusargs = ["+test=range +case=long"]
+
 # Macros with the project's own models
 [[macro]]
 name = "fakeregfile_64x64"
