@@ -744,8 +744,8 @@ f4e88b1.
 - The project's case ``long``, which catches a length that loses its top
   bit, runs on the bench as an extra bench of the sign-off configuration.
   The sign-off command counts it in the coverage and mutants checks but not
-  at a release, and its bench check does not run it. ``make extra-bench``
-  and CI run it. The bench's locked documents
+  at a release, and its bench check does not run it. ``make extra-bench``,
+  CI and the sign-off fault ``length_top_bit`` run it. The bench's locked documents
   (tb/README.rst, tests/cases/README.rst) do not list it, and its plusargs
   stand in both signoff/helicon_bf.toml and the Makefile.
 

@@ -129,6 +129,14 @@ build = "make synth SYNTH_THREADS=4"
 command = "make check_gating"
 says = "FAIL u_convert.delta"
 
+# The configuration beat's line length without the top bit of its field, caught by the
+# project's own run of the bench
+[[fault]]
+name = "length_top_bit"
+patch = "tests/faults/length_top_bit.diff"
+command = "make extra-bench"
+says = "output 5 of case long is"
+
 # Spare cells, one cluster taken out of the final layout
 [[fault]]
 name = "missing_spare_cluster"
