@@ -12,7 +12,7 @@ the run records under runs/ give the details.
 =======  ===============  ============  ===============  ====================
 release  release commit   built from    sign-off runs    verdict
 =======  ===============  ============  ===============  ====================
-1.3.1    0100d74          0d9bc35       r32              SIGNOFF PASS
+1.3.1    0100d74          0d9bc35       r32, r33         SIGNOFF PASS
 1.3      4298e9e          1d5ea1e       r30              SIGNOFF PASS
 1.2.1    f4e88b1          9bf132b       r26 to r29       SIGNOFF PASS
 1.2      a20b99a          8c82925       r24, r28, r29    SIGNOFF PASS
@@ -94,6 +94,14 @@ and ``make checks`` passed, the new check included. The figures were
 committed as 0100d74, and ``make release`` on the same build ended in
 ``SIGNOFF PASS`` with the lock compared, in 35 minutes: 30 checks passed,
 lock 3 of 3, goals 4 of 4, faults 8 of 8 and record 19 of 19.
+
+Run r33 signed off the same figures from a clean clone of 95359c4, which
+adds the project's case ``long`` and the fault ``length_top_bit``
+(runs/r33_length_top_bit.rst, tests/README.rst). ``make signoff``, without
+``--record``, took 42 minutes and ``make release`` 35, both ending in
+``SIGNOFF PASS`` with 30 checks passed, faults 9 of 9 and record 19 of 19.
+The slacks, power, cell area and hold cells equal r32's. The sign-off
+record (doc/signoff_record.rst) is taken from r33's release run.
 
 Figures
 ~~~~~~~
@@ -692,7 +700,7 @@ f4e88b1.
 - The power estimate of the specification counts the registers' clock pins
   alone (about 80 mW), and the sign-off power check read 73.2 mW. The
   project goal of 85 mW follows the estimate.
-- Three mutants survive in runs r30 and r32: the output stage's case item
+- Three mutants survive in runs r30, r32 and r33: the output stage's case item
   of ``adder_a``, the packing logic's underflow compare, and the leading bit
   of the smaller significand in the output stage's adder, new with release
   1.3. They change no output, by proofs on miters of the output stage

@@ -330,3 +330,6 @@ Records
 - r32_release_1_3_1.rst: release 1.3.1 from one clean checkout, with the
   hand-off's and the routing stage's port references picked on wires, the
   release run, DRC seeds and the clock arrivals of its layout.
+- r33_length_top_bit.rst: case ``long`` for a line length without its top
+  bit, the length bit probe, and release 1.3.1 signed off again from one
+  clean checkout with the new fault.
