@@ -820,6 +820,11 @@ aa8816a  30.2 minutes  release 1.3, through ``.ci/run`` with an empty home folde
                        with the port reference step, the sign-off command's
                        layout checks 12.7 minutes, ``make mutant-proofs``
                        8.5 minutes
+95359c4  18.7 minutes  with ``make extra-bench`` (0.3 minutes), through
+                       ``.ci/run`` with an empty home folder, on an idle
+                       machine: the route step 5.8 minutes, the sign-off
+                       command's layout checks 12.4 minutes, ``make mutants``
+                       7.6 minutes
 =======  ============  ==========================================================
 
 A run of the same lanes while other runs loaded the machine more (load
